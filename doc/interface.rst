@@ -1,0 +1,243 @@
+Kalix-MFE interface
+===================
+
+Kalix-MFE takes one BN254 scalar and one G1 point per pair from the west stream and returns the two GLV halves of the scalar, the point and its image under the endomorphism on the east stream. Everything below is what can be seen at the ports and in the registers. It is complete enough to build a checking testbench from, and the sizes depend only on the digit width ``DIGIT_WIDTH`` (w) of ``mfe_pkg``, which is 8 in this release.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - use
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 888.889 ps (1.125 GHz)
+   * - ``clk_fab``
+     - in
+     -
+     - fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - clk_core
+     - core reset, active low, synchronous, shared with the loader
+   * - ``rst_fab_n``
+     - in
+     - clk_fab
+     - fabric reset, active low, synchronous, HRESETn of the AHB-Lite segment
+   * - ``in_data[255:0]``
+     - in
+     - clk_core
+     - west beats k, x, y of one pair, in that order
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - clk_core
+     - west handshake
+   * - ``out_data[255:0]``
+     - out
+     - clk_core
+     - east beats P.x, P.y, φ(P).x, φ(P).y
+   * - ``out_digits[67:0]``
+     - out
+     - clk_core
+     - four recoded digits and flags of the beat
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - clk_core
+     - east handshake
+   * - ``ahb_hsel``, ``ahb_haddr[7:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - clk_fab
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - clk_fab
+     - AHB-Lite slave outputs
+   * - ``scan_mode``, ``scan_en``, ``scan_in[8:0]``
+     - in
+     -
+     - test; held at 0 in functional use
+   * - ``scan_out[8:0]``
+     - out
+     -
+     - test; no functional meaning
+
+Every output except ``scan_out`` is driven from a flip-flop. A transfer on either stream takes place at a rising edge of ``clk_core`` at which valid and ready are both high. ``in_ready``, ``out_valid``, ``out_data`` and ``out_digits`` are undefined only before the first reset; after it every one of them is 0 or 1.
+
+Arithmetic
+----------
+
+p is the BN254 base-field prime and r the group order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+   * - p
+     - 0x30644e72e131a029b85045b68181585d97816a916871ca8d3c208c16d87cfd47
+   * - r
+     - 0x30644e72e131a029b85045b68181585d2833e84879b9709143e1f593f0000001
+   * - β
+     - 0x59e26bcea0d48bacd4f263f1acdb5c4f5763473177fffffe
+   * - a1
+     - 0x89d3256894d213e3
+   * - a2
+     - 0x6f4d8248eeb859fd0be4e1541221250b
+   * - b1 (magnitude, a2 − a1)
+     - 0x6f4d8248eeb859fc8211bbeb7d4f1128
+   * - g1
+     - 0x2d91d232ec7e0b3d7
+   * - g2
+     - 0x24ccef014a773d2cf7a7bd9d4391eb18e
+
+For a pair with scalar k and point coordinates x and y (256-bit words as received, x and y in Montgomery form), the block computes the following, in exact integer arithmetic unless a modulus is given.
+
+1. c1 = ⌊(k·g1 + 2^255) / 2^256⌋ and c2 = ⌊(k·g2 + 2^255) / 2^256⌋.
+2. v1 = (k − c1·a1 − c2·a2) mod 2^128 and v2 = (c1·b1 − c2·a1) mod 2^128.
+3. For each half i, the sign s_i is bit 127 of v_i, and the magnitude m_i is the low 127 bits of (2^128 − v_i) mod 2^128 when s_i = 1, else of v_i. For k < r, k = (−1)^s1·m1 + (−1)^s2·m2·λ mod r and both magnitudes are below 2^127.
+4. e = x·β mod p, which is φ applied to the x coordinate in Montgomery form.
+5. n = 0 when y = 0, else (p − y) mod 2^256. For y < p this is (p − y) mod p.
+6. Each magnitude m is recoded into eight signed 16-bit digits. Window j is bits 16j+15 to 16j of m, the carry into window 0 is 0, and d = window + carry. Where d > 0x8000, the digit is d − 0x10000 and the carry into the next window is 1; otherwise the digit is d and the carry is 0. Digits lie in −32767 to +32768, and m = Σ digit_j·2^(16j). The carry out of window 7 is always 0.
+7. The range flag is 1 when k ≥ r, x ≥ p or y ≥ p. Such a pair is processed with the same timing and the same arithmetic, steps 1 to 6 applied to the words as received.
+
+The east stream
+---------------
+
+Each pair leaves as four beats, b = 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - b
+     - ``out_data``
+     - digits in ``out_digits[63:0]``
+     - ``out_digits[64]``
+   * - 0
+     - x
+     - digits 0 to 3 of m1
+     - s1
+   * - 1
+     - n when s1 = 1, else y
+     - digits 4 to 7 of m1
+     - s1
+   * - 2
+     - e
+     - digits 0 to 3 of m2
+     - s2
+   * - 3
+     - n when s2 = 1, else y
+     - digits 4 to 7 of m2
+     - s2
+
+Digit 4(b mod 2)+j lies in ``out_digits[16j+15:16j]`` as a 16-bit two's-complement number, except that 0x8000 stands for +32768 (the recoding never gives −32768). ``out_digits[66:65]`` is b and ``out_digits[67]`` is the pair's range flag on all four beats. ``out_digits[64]`` set means that the y of that half's point was replaced by n.
+
+Pairs leave in the order in which they were accepted, and the beats of a pair leave in order 0 to 3. Once beat 0 of a pair is presented, ``out_valid`` stays high until beat 3 has been transferred, and while ``out_ready`` is low the presented beat does not change. Between pairs ``out_valid`` may fall.
+
+The west stream
+---------------
+
+The beats of a pair are k, x and y, in that order, with no marker. The block counts beats from k after every core reset, so the loader must be reset with ``rst_core_n``. While ``in_valid`` is low, ``in_data`` is ignored.
+
+``in_ready`` is high in a cycle exactly when the core is out of reset and the next beat can be taken:
+
+- a k beat, when the enable (CTRL.enable as seen by the core) is 1 and fewer than 64 pairs are held (see the buffer level below);
+- an x beat, always;
+- a y beat, when at least P cycles have passed since the previous y transfer, that is, a y beat transferred at edge T_n needs T_n − T_(n−1) ≥ P. The first pair after a reset has no previous y.
+
+The enable is sampled only at the k beat, so a pair whose k beat was taken always completes, whatever the enable does later.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - formula
+     - w = 8
+   * - n, digits of a Montgomery operand
+     - ⌈256 / w⌉
+     - 32
+   * - P, least spacing of y transfers
+     - 2n + 4
+     - 68
+   * - L, latency
+     - P + 12
+     - 80
+   * - slots
+     -
+     - 64
+
+The latency of a pair is counted in ``clk_core`` cycles from the edge that transfers its y beat to the edge that transfers its beat 0. With ``out_ready`` high and the previous pair's beat 3 already transferred by then, beat 0 is presented in the cycle that ends at edge T + L, so the latency is exactly L for every pair, however the west side times its beats. When the east side stalls, a pair's beat 0 is presented no earlier than that cycle, and as soon as the beats of the earlier pairs are out. With the west side always valid and the east side always ready, one pair is accepted every P cycles.
+
+The buffer level is the number of pairs whose k beat has been transferred and whose beat 3 has not. It is at most 64, since a k beat needs a free slot.
+
+Registers
+---------
+
+The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses are 32-bit words (``ahb_hsize`` = 0b010) at addresses with ``ahb_haddr[1:0]`` = 0. The address phase is taken at an edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes ``ahb_hwdata`` at the end of its data phase. Read data is presented in the data phase. Every OKAY response has no wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - CTRL
+     - read, write
+     - [0] enable, reset value 0; [31:1] read as 0, writes ignored
+   * - 0x04
+     - STATUS
+     - read
+     - [0] core in reset, [1] snapshot valid, [2] enable as seen by the core, [3] core idle; [31:4] 0
+   * - 0x08
+     - LEVEL
+     - read
+     - [6:0] buffer level; [31:7] 0
+   * - 0x0C
+     - PAIRS_IN
+     - read
+     - y beats transferred since the core reset, modulo 2^32
+   * - 0x10
+     - PAIRS_OUT
+     - read
+     - beat-3 transfers since the core reset, modulo 2^32
+   * - 0x14
+     - RANGE_ERRORS
+     - read
+     - accepted pairs with the range flag set, modulo 2^32
+
+An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) is given to an access at any other address, a write to a register other than CTRL, a size other than a word, and an address with ``ahb_haddr[1:0]`` not 0. Such an access changes nothing. ``ahb_htrans`` IDLE and BUSY get OKAY and change nothing.
+
+STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer, and is 1 within 3 ``clk_fab`` cycles of the reset being asserted. While the core is in reset, the snapshot registers keep their last value.
+
+A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the end of its data phase.
+
+Resets
+------
+
+Both resets are synchronous: each is sampled at the rising edges of its own clock, and the stated length counts edges that sample it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - what it clears
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - every slot and pair in flight, the beat count (the next beat is k), the counters, both engines and the east stream. ``in_ready`` and ``out_valid`` are low from the second edge that samples the reset low until the reset ends, and for up to 3 cycles after.
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles
+     - CTRL.enable (to 0), the snapshot registers (to 0) and STATUS[1]. The core finishes every pair whose k beat it had taken, and takes no k beat from 5 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low.
+
+During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the master must hold ``ahb_htrans`` at IDLE: ``rst_fab_n`` is the HRESETn of the whole AHB-Lite segment, master included. A transfer whose address phase falls in the first cycle after the reset ends is taken as usual. A core reset alone does not disturb the AHB-Lite slave. A pair cut by a core reset is lost, and the east side sees at most the beats that had left, so it must drop a pair that ends before beat 3 (``out_digits[66:65]`` starts again at 0).
+
+Both resets may be asserted together, and in any cycle of a snapshot transfer between the clocks. Both least lengths cover a start from any state of the flip-flops.

@@ -1,0 +1,352 @@
+Kalix-MFE specification
+=======================
+
+Kalix-MFE is the GLV front end of one MSM core of the prover. It sits between the core's point and scalar loader on the west side and its bucket-accumulation engine on the east side. For every pair of a BN254 scalar k and a G1 point P in affine Montgomery form, it splits k into two signed 128-bit halves with k = k1 + k2·λ mod r, maps P to φ(P) = (βx, y), replaces y by p − y on the side whose half is negative, and recodes both halves into signed 16-bit windows. The bucket engine schedules its bucket conflicts on a constant arrival time, so every pair leaves after the same latency.
+
+The block is one flat hard macro in ASAP7, clocked at 1.125 GHz, with five 64x256 SRAMs and about 50,000 placed cells. What is seen at the ports and in the registers is in the interface document (Kalix-MFE interface), which is the reference for verification. This document gives the design behind it, its sizes and margins, and the physical plan.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``kalix_mfe``, one flat level
+   * - clocks
+     - ``clk_core`` 888.889 ps, ``clk_fab`` 2.5 ns, asynchronous
+   * - resets
+     - ``rst_core_n`` (clk_core), ``rst_fab_n`` (clk_fab), active low, synchronous
+   * - modes
+     - ``func``, and ``shift`` (scan_mode = 1, scan_en = 1, both clocks at 10 ns)
+   * - digit width
+     - ``DIGIT_WIDTH`` (w) in ``mfe_pkg``, 8, legal 6 to 12
+   * - bench figures
+     - ``cycles_per_pair``, ``latency_min_cycles``, ``latency_max_cycles``, ``digit_width``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+   * - ``u_input``
+     - ``mfe_input``
+     - west stream register, beat counter, range checks, K, X and Y write requests, pacing of the y beat, range flags
+   * - ``u_sequencer``
+     - ``mfe_sequencer``
+     - slots and buffer level, engine reads and starts, X read arbitration, due-cycle queue, output start, counters
+   * - ``u_decompose``
+     - ``mfe_decompose``
+     - 256 × w carry-save multiply-accumulate: c2, c1, the lane products, k1 and k2 in sign-magnitude
+   * - ``u_endomorphism``
+     - ``mfe_endomorphism``
+     - 256 × w Montgomery multiplier with a two-stage loop and a final subtraction: βx mod p
+   * - ``u_output``
+     - ``mfe_output``
+     - reads X, Y, D and E, forms p − y, recodes, sends four beats through the east stream register and a skid buffer
+   * - ``u_regs``
+     - ``mfe_regs``
+     - AHB-Lite slave on clk_fab
+   * - ``u_status_sync``
+     - ``mfe_status_sync``
+     - enable to clk_core, snapshot of the counters to clk_fab, core reset flag to clk_fab
+   * - ``u_sram_k``, ``u_sram_x``, ``u_sram_y``, ``u_sram_d``, ``u_sram_e``
+     - ``mfe_sram_64x256``
+     - one ``fakeram7_64x256`` each, with its read register and write holding register
+   * - ``u_gate_decompose``, ``u_gate_endomorphism``, ``u_gate_output``
+     - ``mfe_clock_gate``
+     - clock gates of the idle units
+
+Only the wrappers ``mfe_sram_64x256``, ``mfe_clock_gate`` and ``mfe_sync`` name kit cells or macros.
+
+Arithmetic
+----------
+
+The definition is in the interface document, section Arithmetic. The basis is v1 = (a1, −b1) and v2 = (a2, a1), with b1 = a2 − a1, and g1 and g2 are the rounded values 2^256·a1/r and 2^256·b1/r. For k < r, both halves satisfy |ki| < 0.625(a1 + a2) < 2^126.2, so they are formed mod 2^128 with bit 127 as the sign. The top window of a magnitude is then at most 0x4590, its window sum at most 0x4591, and the carry out of window 7 is 0, so eight digits are exact. A magnitude from an out-of-range scalar keeps its low 127 bits, so the top window stays below 0x8000 and the carry out is still 0.
+
+βx is computed as MontMul(x, B) = x·B·2^(−nw) mod p with n = ⌈256/w⌉ and B = β·2^(nw) mod p, which equals x·β mod p. It is in Montgomery form when x is. ``mfe_pkg`` holds B and −p^(−1) mod 2^w for each width, and the model checks them against its own.
+
+The reference model (``model/kalix_model.py``) has the plain definition and the datapath's schedule for every w from 6 to 12, and ``model/check_model.py`` compares the two, checks the constants against ``mfe_pkg``, checks φ(G) = λ·G on the generator G = (1, 2), and checks the bound above.
+
+Decomposition
+-------------
+
+One array forms A·d for a 256-bit operand register A and a w-bit digit d, adds it to a carry-save accumulator of 256 + w bits and shifts the sum right by w, least significant digit first. A w-bit adder resolves the bits shifted out and passes its carry to the next cycle's resolution, so the accumulator's true value is the carry-save pair plus that carry. The digit register, the broadcast to 256 columns, the partial products and the carry-save tree form the single-cycle loop that sets the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - operand A
+     - digits
+     - cycles (w = 8)
+     - result
+   * - 1
+     - k
+     - g2
+     - ⌈130/w⌉ (17)
+     - c2 = (acc + 2^(255−m)) >> (256 − m), m = w·⌈130/w⌉
+   * - 2
+     - k
+     - g1
+     - ⌈66/w⌉ (9)
+     - c1 likewise
+   * - 3
+     - {a2, a1} as two 128-bit lanes
+     - c1, then c2
+     - 2·⌈128/w⌉ (32)
+     - c1·a1, c1·a2, c2·a1, c2·a2, each mod 2^128
+   * - 4
+     -
+     -
+     - overlapped
+     - k1 = k − c1·a1 − c2·a2, k2 = c1·a2 − c1·a1 − c2·a1, sign-magnitude
+
+The nested floor of phase 1 is exact: with X = k·g2 and Q = ⌊X/2^m⌋, ⌊(X + 2^255)/2^256⌋ = ⌊(Q + 2^(255−m))/2^(256−m)⌋, because the dropped remainder is below 2^m. In phase 3 the carry and the shift are cut at bit 128. Lane 0's resolved bits leave at slices 0 to w − 1 (north) and lane 1's at slices 128 to 127 + w, so each lane collects its product in a digit store beside those slices. The low 128 bits of k are held in their own register for phase 4, because A no longer holds k. The carry-propagate additions that give c1 and c2 and the sums of phase 4 are off the loop and pipelined.
+
+Endomorphism
+------------
+
+Iteration j adds x_j·B to the accumulator T in carry-save form, resolves the low w bits and forms q = low·(−p^(−1)) mod 2^w (stage 1), then forms (T + x_j·B + q·p) >> w (stage 2), keeping the carry out of the w bits that it drops. Both stages are registered, so the loop is two cycles long and has no multicycle path. B and p are constants, so their partial products are wires. After n iterations T < 2p for x < p, a carry-propagate addition resolves T and one conditional subtraction of p reduces it fully. The engine takes ENDO_CYCLES = 2n + 3 cycles from start to done.
+
+Cycle plan
+----------
+
+All offsets count ``clk_core`` cycles from T, the cycle whose closing edge transfers the pair's y beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - before T
+     - k and x beats transferred; each is written to its memory in the cycle after its transfer
+   * - T + 1
+     - y in the stream register, Y write request; K and X reads for the engines (the X read moves to T + 2 if the output stage reads X in this cycle)
+   * - T + 3
+     - read data valid: the decomposition starts; the endomorphism starts (T + 4 after a moved read)
+   * - T + 3 + C_dec
+     - D write request
+   * - T + 3 + ENDO_CYCLES (+1)
+     - E write request, at T + 70 at w = 8 (T + 71 after a moved read)
+   * - T + L − 8 and later
+     - the output stage's X, Y, D and E reads
+   * - T + L
+     - beat 0 transferred with the east side ready; beats 1 to 3 in the next three cycles
+
+The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, and the latency L = P + 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - n
+     - decomposition (plan)
+     - ENDO_CYCLES
+     - P
+     - 640/w + 4
+     - L
+     - 640/w + 16
+   * - 6
+     - 43
+     - 80
+     - 89
+     - 90
+     - 110.7
+     - 102
+     - 122.7
+   * - 7
+     - 37
+     - 70
+     - 77
+     - 78
+     - 95.4
+     - 90
+     - 107.4
+   * - 8
+     - 32
+     - 61
+     - 67
+     - 68
+     - 84.0
+     - 80
+     - 96.0
+   * - 9
+     - 29
+     - 56
+     - 61
+     - 62
+     - 75.1
+     - 74
+     - 87.1
+   * - 10
+     - 26
+     - 49
+     - 55
+     - 56
+     - 68.0
+     - 68
+     - 80.0
+   * - 11
+     - 24
+     - 45
+     - 51
+     - 52
+     - 62.2
+     - 64
+     - 74.2
+   * - 12
+     - 22
+     - 42
+     - 47
+     - 48
+     - 57.3
+     - 60
+     - 69.3
+
+The input stage takes a y beat only P cycles or more after the previous one. Because the engines start at a fixed offset after T, pairs never queue in front of them, and with the east side ready every pair leaves after exactly L cycles, however the west side times its beats. P is one cycle longer than the endomorphism, so a start that was moved by one cycle still ends before the next pair's earliest start, and each engine accepts a new start in the cycle of its done.
+
+Because L > P, two pairs can be between their y beat and their beat 0. The sequencer keeps a two-entry queue of due cycles and a count of pairs whose due cycle has passed. The output stage starts a pair only at or after its due cycle, never on an engine's completion, so a moved endomorphism start never moves a beat.
+
+Memories
+--------
+
+Each memory is a ``fakeram7_64x256`` (33.25 × 46.8 um, single port, 218 ps clock to output, 50 ps setup and hold, every pin on one edge on M4, one Liberty view for all corners) behind ``mfe_sram_64x256``. All five are addressed by the pair's 6-bit slot, and a slot is freed when beat 3 of its pair leaves. The range flags, one per slot, are 64 flip-flops in the input stage, since every memory word is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - writer
+     - readers
+   * - ``u_sram_k``
+     - k
+     - input stage
+     - decomposition
+   * - ``u_sram_x``
+     - x
+     - input stage
+     - endomorphism, output stage
+   * - ``u_sram_y``
+     - y
+     - input stage
+     - output stage
+   * - ``u_sram_d``
+     - {k2, k1} sign-magnitude
+     - decomposition
+     - output stage
+   * - ``u_sram_e``
+     - βx
+     - endomorphism
+     - output stage
+
+A read request in cycle c drives the macro in cycle c, the macro's output is registered at the end of cycle c + 1, and the data is used in cycle c + 2. Reads have priority. A write request that meets a read, or an older held write, waits in one holding register and goes to the macro in the next cycle without a read. A read returns the newest data for its slot: a write request to that slot in the same cycle, else the held write to that slot, else the macro's word. A pair's reads therefore never see an older word, whatever the spacing of the pairs (review row R1).
+
+One holding register suffices. The input stage writes K, X and Y once per beat, and the beats of two pairs can be as close as three cycles apart on one memory. The engines write D and E once per pair. X has the most reads: one by the endomorphism per pair and one by the output stage per pair, at least four cycles apart, so a held write waits at most two cycles. On X the output stage wins a collision, because its reads set the latency, and the endomorphism's read moves by one cycle, which the interval absorbs.
+
+No wait moves the first output beat. The latest E write request is at T + 3 + ENDO_CYCLES + 1 = T + 71 at w = 8, and the output stage reads at T + L − 8 = T + 72 at the earliest. In that cycle the word is in the macro or in the holding register, and the read takes it from whichever holds it. D is written about six cycles earlier still.
+
+Clocks
+------
+
+``clk_core`` drives everything except the register block. The decomposition, the endomorphism and the output stage each run behind an ``ICGx1`` clock gate whose test enable is ``scan_en``. The sequencer opens a gate while its unit is busy, in the cycle before a start, and while the core reset is asserted, so that every flip-flop behind a gate is reset (review row R4). The SRAM clock pins hang on the register tree, not on a macro tree of their own, so that the macros' clock arrives with their read and write registers.
+
+``clk_fab`` drives only the AHB-Lite slave and the fabric side of the crossings.
+
+Resets and crossings
+--------------------
+
+Both resets are synchronous inputs of their own domain, timed like the interface beside them (400 ps outside for ``rst_core_n``, 1.25 ns for ``rst_fab_n``). The top registers ``rst_core_n`` once into ``core_reset``, which every ``clk_core`` flip-flop takes as its synchronous reset. The register block takes ``rst_fab_n`` directly, so a transfer in the first cycle after its release is taken (review row R5), and ``ahb_hreadyout`` is high during the reset. ``rst_fab_n`` is the HRESETn of the whole AHB-Lite segment: the master is reset with it and holds ``ahb_htrans`` at IDLE, and an assertion in the slave flags a transfer started during the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - CTRL.enable
+     - clk_fab to clk_core
+     - two-flop synchronizer; sampled at the k beat only
+   * - snapshot request
+     - clk_fab to clk_core
+     - two-flop synchronizer, four-phase level handshake
+   * - snapshot acknowledge
+     - clk_core to clk_fab
+     - two-flop synchronizer
+   * - snapshot data (level, counters, enable, idle)
+     - clk_core to clk_fab
+     - qualified: held stable from capture until the acknowledge falls
+   * - core reset flag
+     - ``rst_core_n`` to clk_fab
+     - two-flop synchronizer
+
+The fabric side runs the snapshot handshake continuously. The core captures its counters into snapshot flip-flops when it sees a new request, then raises the acknowledge. The fabric side copies the snapshot into its shadow registers when it sees the acknowledge, then drops the request. The snapshot flip-flops have no reset, since they load only on a capture, so a core reset never changes a word that the fabric side may be copying (review row R6).
+
+The least reset lengths follow from what each reset must clear.
+
+- ``rst_core_n``, 16 ``clk_core`` cycles (14.2 ns). One edge registers it into ``core_reset``, one more opens the clock gates, whose latch takes the enable while the clock is low, and the next resets every flip-flop behind them. That is three cycles. The core reset flag must also reach the fabric side (three ``clk_fab`` edges, 7.5 ns), and a capture must never follow a reset while the fabric side is still copying the previous one. After the acknowledge rises, the fabric side copies within three ``clk_fab`` edges (7.5 ns). A core reset drops the acknowledge, and after its release the core needs two more cycles to see the request again, so a new capture comes at least 14.2 + 2.2 ns after the reset started, later than any copy of the old one.
+- ``rst_fab_n``, 4 ``clk_fab`` cycles (10 ns). The register block and the fabric side of the handshake reset at the first edge. The request then stays low long enough (10 ns against about 3.3 ns for two ``clk_core`` edges) for the core to see it and drop its acknowledge, so the handshake restarts from idle on both sides.
+
+A core reset alone drops ``in_ready`` and ``out_valid``, empties the slots, clears the counters and restarts the west beat count at k. The loader shares ``rst_core_n``, which keeps the framing of the west stream. A fabric reset alone clears the registers, so the enable returns to 0, and the core finishes the pairs it has taken.
+
+Test
+----
+
+The flip-flops are swapped for scan flip-flops (``SDFH``) before the floorplan, so the outline and the fixed register sites are sized with them (review row R7). The chains are stitched by location after the first global placement: eight ``clk_core`` chains of equal length and one ``clk_fab`` chain, so no chain crosses a clock domain, and no chain ends on the first stage of a synchronizer. ASAP7's scan flip-flops have only QN, so each chain inverts at every stage, and the scan shift simulation accounts for that. ``scan_en`` has its own buffer tree. In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unused until the stitching.
+
+Timing
+------
+
+Setup is timed at SS, 0.63 V, 100 C with 5% on-chip variation on cells and nets, 27 ps of uncertainty on ``clk_core`` and 75 ps on ``clk_fab``. Hold is timed at SS and FF with 8 ps. The macros have one Liberty view, so they carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - inside, of 888.889 ps less 27 ps
+   * - ``in_data``, ``in_valid``, ``rst_core_n``
+     - 400 ps
+     - 462 ps to the stream register
+   * - ``in_ready``
+     - 400 ps
+     - 462 ps from its flip-flop
+   * - ``out_data``, ``out_digits``, ``out_valid``
+     - 355 ps
+     - 507 ps from the east stream register
+   * - ``out_ready``
+     - 355 ps
+     - 507 ps to the skid buffer's control flip-flop
+   * - AHB-Lite, ``rst_fab_n``
+     - 1.25 ns
+     - 1.175 ns of 2.5 ns less 75 ps
+   * - every port in shift
+     - 3 ns
+     - 7 ns of 10 ns
+
+The decomposition loop at w = 8, from rough slow-corner figures: clock to Q 45 ps, digit broadcast over about 200 um 130 ps, the AND of the partial product 20 ps, five full-adder levels 275 ps and setup 25 ps, about 500 ps against 862 ps. The endomorphism's second stage is the next longest. LVT is the base flavor. SLVT is kept for the loops and stays under 25% of cells, counted by the project's own script.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, because the MSM core stacks its blocks from west to east, and is sized for 53% starting utilization: the scan netlist's standard-cell area plus the five macros (5 × 33.25 × 46.8 = 7,781 um²) over the core area. The cell budget includes the hold buffers on the macros' 2,600 or so input pins (50 ps at FF).
+
+With R core rows, slice i is rows ⌊i·R/256⌋ to ⌊(i+1)·R/256⌋ − 1, counted from the north (review row R8). Bit i of ``in_data``, ``out_data`` and ``out_digits``, of both multipliers' operand and accumulator registers and of both stream registers sits in slice i, and bits 256 and above sit in slice 255 (review row R9). A Python script on OpenDB places these registers on fixed sites, the pin placer puts each data pin at its slice's centre, and the slice check uses the same formula.
+
+From west to east: the west stream register at the west edge, a column with K and X whose pins face east, the decomposition and endomorphism arrays as two strips across all 256 slices, a column with Y, D and E next to the output logic, and the east stream register at the east edge. The digit broadcasts run north to south down each strip. The AHB-Lite block and its synchronizers sit at the north centre. Clocks, resets and scan enter at the south centre. ``in_valid`` and ``in_ready`` sit between ``in_data[127]`` and ``in_data[128]``, and ``out_valid`` and ``out_ready`` likewise on the east edge. Macros lie flush with the core edge or keep at least 14 um of rows beside them, so every row gets taps.
+
+Signals route on M1 to M7. Pins are on M4 or M6 on the east and west edges and on M5 or M7 on the north and south edges. Power uses M1 and M2 follow-pin rails and straps on M8 (horizontal) and M9 (vertical), with via stacks down to the rails and to the macros' M4 supply pins, and no supply strap on M3 to M7. The block's power pins are on M9. Static IR drop stays within 3% per rail, counting 4 mW for each macro at full rate. The block is one level, so the whole 3% is its own.
+
+Flow
+----
+
+The flow is a sequence of make stages, each saving its database: synthesis, scan swap, floorplan (die, macros, pins, slices), power grid, placement with scan stitching, clock tree, routing, ECO, and the GDS and hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The placed and routed layouts pass between the place-and-route tool and OpenROAD as DEF. CI runs the flow through global placement. The tools that run each step are listed in ``tools/README.rst``.
+
+The design is one flat level, so flat timing is the sign-off timing itself, and no separate flat run is needed.
