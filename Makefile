@@ -10,6 +10,7 @@ all: check
 # MODEL
 model-check:
 	$(PYTHON) model/check_model.py
+	$(PYTHON) model/make_cases.py --check
 
 cases:
 	$(PYTHON) model/make_cases.py
