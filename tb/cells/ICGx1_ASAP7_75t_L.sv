@@ -1,0 +1,20 @@
+module ICGx1_ASAP7_75t_L (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // LOW-PHASE LATCH
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  // GATED CLOCK
+  assign GCLK = CLK & enable_latch;
+
+endmodule
