@@ -25,22 +25,22 @@ The plan was reviewed against the requirements by working concrete cases through
      - Recoding at d ≥ 2^15 differs from the requirement (above 2^15): k = 0x8000 gives the digits (0x8000, 1, 0, ...) against (0x8000, 0, ...).
      - high
      - Subtract only where d > 0x8000, and 0x8000 stands for +2^15 in the interface document.
-     - model cases with window sums of exactly 0x8000 and 0x8001 in both halves, replayed by bench ``test=known``
+     - model cases with window sums of exactly 0x8000 and 0x8001 in both halves, replayed by bench ``test=known``, and scalars built by bench ``test=windows``
    * - R4
      - Flip-flops behind a closed clock gate are never reset, so out_valid, the skid buffer and the engines' counters keep random values after power-up.
      - high
      - The gates are open while the core reset is asserted, and the gate's latch is counted in the reset's least length.
-     - four-state simulation ``tests/xcheck.sh``; bench ``test=resets`` from random start states
+     - four-state simulation ``tests/xcheck.sh``; bench ``test=reset`` from random start states
    * - R5
      - A transfer in the first clk_fab cycle after rst_fab_n rises completes OKAY and is lost, because a synchronized reset still holds the slave.
      - medium
      - Both resets are synchronous inputs of their own domain; the AHB-Lite slave uses rst_fab_n directly and keeps hreadyout high in reset.
-     - bench ``test=resets`` (a write and a read in the first cycle after each reset, alone and together)
+     - bench ``test=reset`` (a write and a read in the first cycle after each reset, alone and together)
    * - R6
      - A core reset clears the status snapshot while clk_fab samples it, so a counter read returns mixed bits with OKAY.
      - medium
      - The snapshot's data flip-flops have no reset, and the four-phase handshake recovers from either reset.
-     - bench ``test=resets`` (a core reset in each cycle of a snapshot transfer)
+     - bench ``test=reset`` (a core reset in each cycle of a snapshot transfer)
    * - R7
      - The outline and the fixed register sites are sized before the scan swap, which adds about 410 um² and widens each flop by 0.216 um.
      - medium
@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The west stream has no first-beat marker, so a core reset while the loader is mid-pair misframes later pairs unless the loader is reset with it.
      - low
      - None in the design, since the requirements give no marker. The integration notes require the loader to share rst_core_n.
-     - bench ``test=resets`` (framing restarts at k after a core reset cut a pair)
+     - bench ``test=reset`` (framing restarts at k after a core reset cut a pair)
    * - R10
      - The endomorphism has no slack for its one-cycle late start when P equals its cycle count: a late pair 2 still occupies the engine when pair 3 starts back to back.
      - high
@@ -70,4 +70,4 @@ The plan was reviewed against the requirements by working concrete cases through
      - The AHB-Lite slave takes and drops transfers while rst_fab_n is asserted, so a master that runs through the reset loses a write of the enable.
      - medium
      - rst_fab_n is the HRESETn of the whole AHB-Lite segment, master included, which holds IDLE during the reset; an assertion in the slave flags a transfer started then.
-     - assertion in ``mfe_regs``; bench ``test=resets`` and ``test=ahb``
+     - assertion in ``mfe_regs``; bench ``test=reset`` and ``test=ahb``

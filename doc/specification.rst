@@ -108,7 +108,7 @@ One array forms A·d for a 256-bit operand register A and a w-bit digit d, adds 
      - overlapped
      - k1 = k − c1·a1 − c2·a2, k2 = c1·a2 − c1·a1 − c2·a1, sign-magnitude
 
-The nested floor of phase 1 is exact: with X = k·g2 and Q = ⌊X/2^m⌋, ⌊(X + 2^255)/2^256⌋ = ⌊(Q + 2^(255−m))/2^(256−m)⌋, because the dropped remainder is below 2^m. In phase 3 the carry and the shift are cut at bit 128. Lane 0's resolved bits leave at slices 0 to w − 1 (north) and lane 1's at slices 128 to 127 + w, so each lane collects its product in a digit store beside those slices. The low 128 bits of k are held in their own register for phase 4, because A no longer holds k. The carry-propagate additions that give c1 and c2 and the sums of phase 4 are off the loop and pipelined.
+The nested floor of phase 1 is exact: with X = k·g2 and Q = ⌊X/2^m⌋, ⌊(X + 2^255)/2^256⌋ = ⌊(Q + 2^(255−m))/2^(256−m)⌋, because the dropped remainder is below 2^m. In phase 3 the carry and the shift are cut at bit 128. Lane 0's resolved bits leave at slices 0 to w − 1 (north) and lane 1's at slices 128 to 127 + w, so each lane collects its product in a digit store beside those slices. The low 128 bits of k are held in their own register for phase 4, because A no longer holds k. No wide carry-propagate adder gives c1 and c2. In the first cycle of phase 2 a carry network over the low accumulator bits gives the carry into c2, and c2 stays in carry-save form and is resolved one digit per cycle as phase 3 consumes it. c1 is treated alike in one extra cycle after phase 2, which also forms its first digit. Phase 4 takes two cycles: the two three-term sums (the last lane digits still in carry-save form), then the sign-magnitude step. With the done cycle, the decomposition takes C_dec = ⌈130/w⌉ + ⌈66/w⌉ + 2⌈128/w⌉ + 4 cycles, 62 at w = 8, one more than the plan's estimate and within ENDO_CYCLES at every width.
 
 Endomorphism
 ------------
@@ -147,7 +147,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
 
    * - w
      - n
-     - decomposition (plan)
+     - C_dec
      - ENDO_CYCLES
      - P
      - 640/w + 4
@@ -155,7 +155,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 640/w + 16
    * - 6
      - 43
-     - 80
+     - 81
      - 89
      - 90
      - 110.7
@@ -163,7 +163,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 122.7
    * - 7
      - 37
-     - 70
+     - 71
      - 77
      - 78
      - 95.4
@@ -171,7 +171,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 107.4
    * - 8
      - 32
-     - 61
+     - 62
      - 67
      - 68
      - 84.0
@@ -179,7 +179,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 96.0
    * - 9
      - 29
-     - 56
+     - 57
      - 61
      - 62
      - 75.1
@@ -187,7 +187,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 87.1
    * - 10
      - 26
-     - 49
+     - 50
      - 55
      - 56
      - 68.0
@@ -195,7 +195,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 80.0
    * - 11
      - 24
-     - 45
+     - 46
      - 51
      - 52
      - 62.2
@@ -203,7 +203,7 @@ The pair interval P = ENDO_CYCLES + 1, counted from the nominal engine start, an
      - 74.2
    * - 12
      - 22
-     - 42
+     - 43
      - 47
      - 48
      - 57.3
