@@ -180,7 +180,7 @@ The buffer level is the number of pairs whose k beat has been transferred and wh
 Registers
 ---------
 
-The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses are 32-bit words (``ahb_hsize`` = 0b010) at addresses with ``ahb_haddr[1:0]`` = 0. The address phase is taken at an edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes ``ahb_hwdata`` at the end of its data phase. Read data is presented in the data phase. Every OKAY response has no wait state.
+The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses are 32-bit words (``ahb_hsize`` = 0b010) at addresses with ``ahb_haddr[1:0]`` = 0. The address phase is taken at an edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes ``ahb_hwdata`` at the end of its data phase. Read data is presented in the data phase, and a read of CTRL whose address phase overlaps the data phase of a CTRL write returns the written value. Every OKAY response has no wait state.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,2 @@
+rtl/mfe_regs.sv
+tests/unit/mfe_regs_tb.sv
