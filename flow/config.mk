@@ -1,0 +1,56 @@
+# PLATFORM
+export PLATFORM_DIR         ?= $(FLOW_HOME)/platforms/asap7
+export TECH_LEF             = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF               = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIB            = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export LIB_GROUPS           = AO INVBUF OA SIMPLE SEQ
+export VT_FLAVORS           = LVT SLVT
+export SET_RC_TCL           = $(PLATFORM_DIR)/setRC.tcl
+export PLACE_SITE           = asap7sc7p5t
+
+# FLOORPLAN
+export CORE_UTILIZATION     = 53
+export DIE_ASPECT_RATIO     = 1.5
+export CORE_MARGIN          = 1.08
+export SLICE_COUNT          = 256
+export TAP_CELL_NAME        = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE     = 36
+export TAP_REACH            = 30
+export MACRO_HALO           = 1.08
+export MACRO_PIN_CHANNEL    = 4.32
+export MACRO_WEST_OFFSET    = 15.12
+export MACRO_EAST_OFFSET    = 18.36
+export MIN_MACRO_ROW_RUN    = 14
+
+# PINS
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+# LAYERS
+export MIN_ROUTING_LAYER    = M1
+export MAX_ROUTING_LAYER    = M7
+export SUPPLY_LAYERS        = M8 M9
+export PDN_PIN_LAYER        = M9
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.62
+export NUM_CORES            = 4
+
+# POWER GRID
+export PDN_RAIL_WIDTH       = 0.018
+export PDN_HORIZONTAL_WIDTH = 0.08
+export PDN_HORIZONTAL_PITCH = 10.8
+export PDN_VERTICAL_WIDTH   = 1.6
+export PDN_VERTICAL_PITCH   = 7.2
+export PDN_VERTICAL_OFFSET  = 3.6
+export PDN_CUT_PITCH        = 0.114
+
+# SCAN
+export TIELO_CELL_AND_PORT  = TIELOx1_ASAP7_75t_L L
+export SCAN_CORE_CHAINS     = 8
+export SYNC_FIRST_STAGE     = [./]meta_q(\[[0-9]+\])?
+export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT   = 32
+export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
