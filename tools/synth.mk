@@ -72,3 +72,11 @@ eqcheck-synth: $(EQ_NETLIST) $(RTL_FILES) $(SYNTH_LIBS) tools/eqcheck/job.py
 	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	tail -n 5 eqcheck.log; \
 	if [ $$status -ne 0 ]; then echo "eqcheck exit $$status: not proved equivalent"; exit 1; fi
+
+# EQUIVALENCE TARGETS BY STAGE
+# The placed netlist has its chains stitched, so scan_en is held at 0 and scan_out leaves both designs.
+.PHONY: equiv-synth equiv-placed
+equiv-synth: eqcheck-synth
+
+equiv-placed: $(BUILD)/$(TOP)/place/placed.def
+	$(MAKE) eqcheck-synth EQ_NETLIST=$(BUILD)/$(TOP)/place/placed.v EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS=scan_out EQ_HINTS=
