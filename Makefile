@@ -2,18 +2,33 @@ TOP       := kalix_mfe
 BUILD     ?= build
 PYTHON    ?= python3
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES  ?= 4
 
-.PHONY: all check model-check cases
+.PHONY: all ci check model-check xcheck signoff-function signoff-early
 
-all: check
+all: layout
+
+ci:
+	bash tests/ci.sh
 
 # MODEL
 model-check:
 	$(PYTHON) model/check_model.py
 	$(PYTHON) model/make_cases.py --check
 
-cases:
-	$(PYTHON) model/make_cases.py
+# FOUR-STATE RESET CHECK
+xcheck:
+	XCHECK_DIR=$(BUILD)/xcheck bash tests/xcheck.sh
 
+-include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
+
+# SIGN-OFF
+# Each partial run writes to a folder of its own, since every run empties its folder first.
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/$(TOP)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early

@@ -20,6 +20,36 @@ sdc = ["constraints/kalix_mfe_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
+# SCAN OUTPUTS IN FUNCTIONAL USE
+# Nothing samples scan_out in functional use, but each stitched port follows the last flop of its chain,
+# so it takes the budget of the reset beside it on the south edge.
+[[timing.port]]
+name = ["scan_out[8]"]
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable_q", "u_status_sync.acknowledge_q", "u_status_sync.request_q"]
+reason = "the enable and the two handshake levels each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_status_sync.u_sync_core_reset.meta_q"]
+reason = "the raw core reset reaches clk_fab through its own synchronizer for STATUS[0]"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.snapshot_q"]
+reason = "the snapshot words load only on a capture and stay stable until the acknowledge has crossed and the copy is made"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
