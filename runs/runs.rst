@@ -1,0 +1,38 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are at SS (0.63 V, 100 C) with 5% on-chip variation and the specification's uncertainty, in the functional mode unless stated. Before the clock tree the clocks are ideal. Cell counts include the scan flip-flops and exclude taps and fillers, and the area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um²)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - a6573e3
+     - synthesis
+     - −34.5
+     - −101.5
+     - not timed
+     -
+     -
+     - 43,823
+     - 6,680
+   * - `r02 <r02_first_placement.rst>`_
+     - dc2b87b
+     - placement, global route estimate
+     - +86.9
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 47,229
+     - 7,421 at the floorplan
