@@ -44,7 +44,10 @@ step equiv-synth make equiv-synth
 
 # LAYOUT THROUGH PLACEMENT
 step place make place
+step place-gate make place-gate
+step place-gate-selftest bash tests/checks/gate_selftest.sh
 step layout-checks make layout-checks
+step layout-check-selftest make layout-check-selftest
 step equiv-placed make equiv-placed
 step signoff-early make signoff-early
 
