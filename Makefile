@@ -24,6 +24,9 @@ xcheck:
 -include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
+-include tools/checks.mk
+-include tools/handoff.mk
+-include tools/gate.mk
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own, since every run empties its folder first.
