@@ -1,0 +1,56 @@
+# SETTINGS
+# The views come from the final layout once it exists, and from the placed one until then.
+HANDOFF_DIR        := $(BUILD)/$(TOP)/handoff
+HANDOFF_WORK       := $(HANDOFF_DIR)/work
+HANDOFF_FINAL_DEF  := $(BUILD)/$(TOP)/final/final.def
+HANDOFF_DEF        ?= $(if $(wildcard $(HANDOFF_FINAL_DEF)),$(HANDOFF_FINAL_DEF),$(BUILD)/$(TOP)/place/placed.def)
+HANDOFF_CLOCK_TREE ?= $(if $(filter $(BUILD)/$(TOP)/place/placed.def,$(HANDOFF_DEF)),0,1)
+HANDOFF_SDC_DIR    := $(HANDOFF_WORK)/sdc
+EXTRACTION_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) $(MACRO_LIB)
+
+.PHONY: handoff
+
+# VIEW CONSTRAINTS
+# The timing views take a copy of the functional constraints without set_driving_cell. The model would
+# otherwise count the clock port's driving cell into every arc, and the top would read hold at the block
+# as better than it is. The copies keep their names, so that the functional file finds the common one.
+$(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc)
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@for file in constraints/$(TOP)_*.sdc; do \
+	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
+	@if grep -q set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc; then echo "set_driving_cell left in the view constraints"; exit 1; fi
+	@touch $@
+
+# VIEWS
+handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
+	@if [ ! -f "$(HANDOFF_DEF)" ]; then echo "handoff: no layout $(HANDOFF_DEF)"; exit 1; fi
+	@if [ $(words $(HANDOFF_FAST_LIBS)) -ne $$(( $(words $(VT_FLAVORS)) * $(words $(LIB_GROUPS)) + 1 )) ]; then \
+	  echo "handoff: not one FF library for each group and flavour"; exit 1; fi
+	@echo "hand-off views from $(HANDOFF_DEF) (clock tree $(HANDOFF_CLOCK_TREE))"
+	@rm -f $(HANDOFF_DIR)/$(TOP)*
+	$(call timed,$(HANDOFF_WORK)/ss,INPUT_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" \
+	  SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_func.sdc \
+	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
+	  $(PNR) flow/handoff.tcl)
+	$(call timed,$(HANDOFF_WORK)/ff,INPUT_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=FF LIB_FILES="$(HANDOFF_FAST_LIBS)" \
+	  SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_func.sdc \
+	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
+	  $(PNR) flow/handoff.tcl)
+	$(call timed,$(HANDOFF_WORK)/abstract,INPUT_DEF=$(HANDOFF_DEF) RESULTS_DIR=$(HANDOFF_DIR) \
+	  $(PNR) flow/handoff_abstract.tcl)
+	$(call timed,$(HANDOFF_WORK)/sdc_func,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
+	  SDC_FILE=constraints/$(TOP)_func.sdc HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
+	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR) flow/handoff_sdc.tcl)
+	$(call timed,$(HANDOFF_WORK)/sdc_shift,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
+	  SDC_FILE=constraints/$(TOP)_shift.sdc HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
+	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_shift.sdc $(PNR) flow/handoff_sdc.tcl)
+	$(call timed,$(HANDOFF_WORK)/pins,$(PNR_PY) flow/handoff_pins.py $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_pins.csv)
+	@$(PYTHON) tests/checks/scan_shift.py table --netlist $(HANDOFF_DIR)/$(TOP).v \
+	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chains $(SCAN_CHAIN_REPORT)) --liberty $(SCAN_CELL_LIBS) \
+	  --out $(HANDOFF_DIR)/$(TOP)_scan_chains.csv
+	@cd $(HANDOFF_DIR) && sha256sum $(TOP)* > $(abspath $(HANDOFF_WORK))/sha256sums.txt
+	@echo "$(HANDOFF_DEF)" > $(HANDOFF_WORK)/source.txt
+	@ls -l $(HANDOFF_DIR)
