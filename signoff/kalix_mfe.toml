@@ -1,10 +1,14 @@
 include = "signoff/kalix_mfe.limits.toml"
 design = "design.json"
 
+# The layout under judgement; an early look at a placed layout gives -D layout=build/kalix_mfe/place/placed
+[vars]
+layout = "build/kalix_mfe/final/final"
+
 [files]
 synth = "build/kalix_mfe/synth/synth.v"
-def = "build/kalix_mfe/final/final.def"
-gds = "build/kalix_mfe/final/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]

@@ -48,6 +48,10 @@ step place-gate make place-gate
 step place-gate-selftest bash tests/checks/gate_selftest.sh
 step layout-checks make layout-checks
 step layout-check-selftest make layout-check-selftest
+step scan-shift make check-scan
+step scan-shift-selftest make check-scan-selftest
+step vt-share make check-vt
+step vt-share-selftest make check-vt-selftest
 step equiv-placed make equiv-placed
 step signoff-early make signoff-early
 
