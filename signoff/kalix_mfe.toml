@@ -37,6 +37,17 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[1*]", "ahb_hwdata[2*]", "ahb_hwdata[3*]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]"]
+reason = "AHB-Lite tells NONSEQ from SEQ by htrans[0], which a slave with no bursts needs not read, and CTRL has one writable bit, so hwdata[31:1] are ignored as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every reset is synchronous and every clock gate opens on scan_en, so the block needs no test-mode select; the port stays for the MSM core's common scan interface"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
