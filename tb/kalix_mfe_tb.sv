@@ -683,6 +683,7 @@ module kalix_mfe_tb;
   logic        ctrl_model = 1'b0;
   bit          snapshot_seen_valid = 1'b0;
   int          reads_checked = 0;
+  int          empty_reads = 0;       // snapshot reads that must return the cleared snapshot
   int          errors_seen = 0;
 
   assign ahb_hready = data_owner_dut ? ahb_hreadyout : other_ready;
@@ -716,6 +717,18 @@ module kalix_mfe_tb;
     foreach (core_reset_from[i]) begin
       if (core_reset_from[i] <= fab_release_ps + reach
           && (core_reset_to[i] < 0 || (core_reset_to[i] >= fab_release_ps && at - core_reset_to[i] <= reach))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The fabric reset clears the snapshot and a core in reset takes none, so when a fabric reset ends
+  // inside a core reset, every snapshot register keeps its cleared value until that core reset ends.
+  function automatic bit snapshot_must_be_empty(longint address_at);
+    foreach (core_reset_from[i]) begin
+      if (core_reset_from[i] <= fab_release_ps - 2 * core_period_ps
+          && (core_reset_to[i] < 0 || core_reset_to[i] >= address_at)) begin
         return 1'b1;
       end
     end
@@ -771,10 +784,13 @@ module kalix_mfe_tb;
     string seen;
     int field;
     bit may_be_empty;
+    bit must_be_empty;
     longint from;
     int reset_view;
     reads_checked++;
     may_be_empty = snapshot_may_be_empty(address_at);
+    must_be_empty = snapshot_must_be_empty(address_at);
+    if (must_be_empty && address != CTRL) empty_reads++;
     from = window_start(address_at);
     case (address)
       CTRL: begin
@@ -786,6 +802,10 @@ module kalix_mfe_tb;
         if (reset_view != 2 && int'(value[0]) != reset_view) begin
           fail($sformatf("STATUS[0] core in reset read %b, expected %0d (address phase %0d ps, last core reset %0d to %0d ps)",
                          value[0], reset_view, address_at, core_reset_from[core_reset_from.size() - 1], core_reset_to[core_reset_to.size() - 1]));
+        end
+        if (must_be_empty && value[3:1] !== 3'b000) begin
+          fail($sformatf("STATUS[3:1] read %b after a fabric reset that ended inside the core reset still going on, expected 000",
+                         value[3:1]));
         end
         if (value[1] === 1'b0) begin
           if (!may_be_empty) fail("STATUS[1] snapshot valid read 0 long after the fabric reset");
@@ -802,6 +822,10 @@ module kalix_mfe_tb;
       default: begin
         field = (address == LEVEL) ? 1 : (address == PAIRS_IN) ? 2 : (address == PAIRS_OUT) ? 3 : 4;
         if (address == LEVEL && value[31:7] !== 25'd0) fail($sformatf("LEVEL read %h, bits [31:7] must be 0", value));
+        if (must_be_empty && value !== 32'd0) begin
+          fail($sformatf("register %h read %h after a fabric reset that ended inside the core reset still going on, expected 0",
+                         address, value));
+        end
         if (!(may_be_empty && value === 32'd0) && !history_holds(from, data_at, field, {32'd0, value}, seen)) begin
           fail($sformatf("register %h read %0d (%h), which the core did not hold in the window (values:%s)",
                          address, value, value, seen));
@@ -1591,6 +1615,50 @@ module kalix_mfe_tb;
     east_mode = EAST_READY;
   endtask
 
+  // Range errors make every counter of the snapshot nonzero before the core reset clears them.
+  task automatic fabric_reset_in_core_reset(int round);
+    for (int i = 0; i < 3; i++) queue_pair(ORDER_R + random_word() % 1024, random_word() % PRIME_P, random_word() % PRIME_P);
+    wait_drained(drain_limit());
+    core_cycles(settle_cycles());
+    fork
+      core_reset(240);
+      begin
+        core_cycles(6 + random_below(24));
+        fab_reset(4 + round);
+      end
+    join
+    bus_write(CTRL, 32'd1);
+  endtask
+
+  // Held pairs drain early in a fabric reset of 160 ns, so by the first reads after it a snapshot
+  // from before the reset is older than 100 ns and matches nothing that the core held since.
+  task automatic long_fabric_reset_point(int offset);
+    bus_result_t result;
+    int tags[$];
+    logic [7:0] addresses [3];
+    addresses = '{STATUS, LEVEL, PAIRS_OUT};
+    east_mode = EAST_STALL;
+    for (int i = 0; i < 2; i++) queue_random_pair();
+    while (west_queue.size() > 0 || west_phase != 0) core_cycles(1);
+    core_cycles(LATENCY + settle_cycles());
+    while ((fab_cycle - fab_release_cycle) % 64 != 0) fab_cycles(1);
+    fab_cycles(offset);
+    fork
+      fab_reset(64);
+      begin
+        while (rst_fab_n === 1'b1) @(posedge clk_fab);
+        east_mode = EAST_READY;
+        for (int i = 0; i < 6; i++) tags.push_back(push_access(dut_access(1'b0, addresses[i % 3])));
+      end
+    join
+    foreach (tags[i]) begin
+      wait_access(tags[i], result);
+      if (result.abandoned) fail("a read queued during the long fabric reset was not taken after it");
+    end
+    if (level != 0) fail($sformatf("%0d held pairs did not drain during the long fabric reset", level));
+    bus_write(CTRL, 32'd1);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     int count_before;
@@ -1677,6 +1745,14 @@ module kalix_mfe_tb;
     wait_access(tag, result);
     bus_write(CTRL, 32'd1);
     wait_drained(drain_limit());
+
+    // FABRIC RESET INSIDE A LONG CORE RESET
+    for (int round = 0; round < 4; round++) fabric_reset_in_core_reset(round);
+    $display("reset: %0d snapshot reads between a fabric reset and the end of the core reset around it", empty_reads);
+    if (empty_reads < 80) fail($sformatf("only %0d snapshot reads fell inside a core reset after a fabric reset", empty_reads));
+
+    // LONG FABRIC RESET, RELEASE SWEPT OVER THE CORE CLOCK PHASE
+    for (int point = 0; point < 16; point++) long_fabric_reset_point(point);
 
     // CORE RESET SWEPT ACROSS THE SNAPSHOT TRANSFER
     for (int point = 0; point < 96; point++) begin
