@@ -216,7 +216,7 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
 
 An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) is given to an access at any other address, a write to a register other than CTRL, a size other than a word, and an address with ``ahb_haddr[1:0]`` not 0. Such an access changes nothing. ``ahb_htrans`` IDLE and BUSY get OKAY and change nothing.
 
-STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer and changes within 3 ``clk_fab`` cycles of the reset being asserted or released. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. While the core is in reset, the snapshot registers keep their last value. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, and no read returns STATUS[1] = 1 together with STATUS[0] = 1.
+STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer and changes within 3 ``clk_fab`` cycles of the reset being asserted or released. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. While the core is in reset, the snapshot registers keep their last value. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, so until then no read returns STATUS[1] = 1 together with STATUS[0] = 1.
 
 A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the end of its data phase.
 
