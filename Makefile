@@ -5,7 +5,7 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all ci check model-check xcheck signoff-function signoff-early
+.PHONY: all ci check model-check unit xcheck signoff-function signoff-early
 
 all: layout
 
@@ -16,6 +16,10 @@ ci:
 model-check:
 	$(PYTHON) model/check_model.py
 	$(PYTHON) model/make_cases.py --check
+
+# UNIT BENCHES
+unit:
+	UNIT_DIR=$(BUILD)/unit bash tests/unit/run.sh
 
 # FOUR-STATE RESET CHECK
 xcheck:

@@ -32,6 +32,9 @@ step tools make tools-check
 # MODEL
 step model make model-check
 
+# UNIT BENCHES
+step unit make unit
+
 # SIGN-OFF, FUNCTION GROUP
 step signoff-function make signoff-function
 
