@@ -5,12 +5,15 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 
-.PHONY: all ci check model-check unit xcheck signoff-function signoff-early
+.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early
 
 all: layout
 
 ci:
 	bash tests/ci.sh
+
+signoff:
+	bash tests/signoff.sh
 
 # MODEL
 model-check:
@@ -36,6 +39,12 @@ xcheck:
 # Each partial run writes to a folder of its own, since every run empties its folder first.
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+# The whole run passes only on SIGNOFF PASS; SIGNOFF OPEN exits 0 but is not signed off.
+signoff-run:
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep -q '^SIGNOFF PASS'
 
 signoff-early: $(BUILD)/$(TOP)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early

@@ -2,29 +2,9 @@
 # Runs every CI step, even after a failure, and exits non-zero if any failed.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-
-BUILD="${BUILD:-build}"
+source tests/steps.sh
 LOG_DIR="$BUILD/ci"
 mkdir -p "$LOG_DIR"
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name="$1"
-  shift
-  local start=$SECONDS
-  echo "=== $name"
-  if "$@" >"$LOG_DIR/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $LOG_DIR/$name.log:"
-    tail -n 40 "$LOG_DIR/$name.log"
-  fi
-}
 
 # TOOLS
 step tools make tools-check
@@ -58,9 +38,4 @@ step vt-share-selftest make check-vt-selftest
 step equiv-placed make equiv-placed
 step signoff-early make signoff-early
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish ci
