@@ -8,6 +8,11 @@ export MACRO_LIB            = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export LIB_GROUPS           = AO INVBUF OA SIMPLE SEQ
 export VT_FLAVORS           = LVT SLVT
 export SET_RC_TCL           = $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES            = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH_FILE    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES            = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                               $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY      = fakeram7_64x256
 export PLACE_SITE           = asap7sc7p5t
 
 # FLOORPLAN
@@ -54,3 +59,31 @@ export SYNC_FIRST_STAGE     = [./]meta_q(\[[0-9]+\])?
 export SCAN_ENABLE_BUFFER   = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT   = 32
 export DONT_USE_CELLS       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# CORNERS
+export FAST_LIB_CORNER      = FF
+
+# CLOCK TREE
+export CTS_ROOT_BUF         = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST         = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER       = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW         = 30
+export CTS_MAX_SLEW         = 50
+export SRAM_CLOCK_CANDIDATES = 24
+export SRAM_SETUP_RESERVE   = 100
+export SRAM_HOLD_TARGET     = 15
+
+# TIMING REPAIR
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 15
+export HOLD_BUFFER_PERCENT  = 20
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT = 0.0
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
+export DETAILED_ROUTE_END_ITERATION = 64
+export FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -19,7 +19,8 @@ set row [lindex [[ord::get_db_block] getRows] 0]
 set row_height [ord::dbu_to_microns [[$row getSite] getHeight]]
 set strap_width $::env(PDN_HORIZONTAL_WIDTH)
 set strap_pitch $::env(PDN_HORIZONTAL_PITCH)
-set strap_offset [expr {$row_height / 2 - $strap_width / 2}]
+# The grid places a strap's centre line at the offset, so half a row puts it midway between the rails.
+set strap_offset [expr {$row_height / 2}]
 set strap_gap [expr {$strap_pitch / 2 - $strap_width}]
 # Stacked vias keep three cuts at the wider pitch, so their pads stay below the width that needs wide
 # spacing on M5 to M8 and the cuts keep the via spacing of the upper layers.

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] scenes.tcl]
+
+set_thread_count $::env(NUM_CORES)
+set final $::env(FINAL_DIR)
+set ::clock_tree_built 1
+read_corner_libraries
+read_def $::env(INPUT_DEF)
+define_scenes
+
+# PARASITICS
+# The port budgets follow the mean clock arrival, so the constraints are read once the extracted wires
+# are in place.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $final/final.spef
+read_spef $final/final.spef
+read_mode_constraints 0
+
+# SUMMARY
+set summary [open $final/timing.txt w]
+puts $summary [format "%-10s %10s %10s %12s %12s" scene "WNS ps" "TNS ps" "hold WNS ps" "hold TNS ps"]
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts $summary [format "%-10s %10.1f %10.1f %12.1f %12.1f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+close $summary
+puts [read [open $final/timing.txt]]
+
+# WORST PATHS
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  report_checks -scene $scene -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $final/setup_$scene.txt
+  report_checks -scene $scene -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
+    -digits 1 > $final/hold_$scene.txt
+}
+report_clock_skew -digits 1 > $final/skew.txt
+report_clock_skew -hold -digits 1 >> $final/skew.txt
