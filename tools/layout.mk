@@ -4,6 +4,7 @@ include flow/config.mk
 LAYOUT_ROOT   := $(BUILD)/$(TOP)
 SYNTH_NETLIST ?= $(LAYOUT_ROOT)/synth/synth.v
 SDC_FILE      ?= constraints/$(TOP)_func.sdc
+SHIFT_SDC_FILE ?= constraints/$(TOP)_shift.sdc
 LIBERTY_DIR   := $(LAYOUT_ROOT)/liberty
 PYTHON        ?= python3
 
@@ -13,6 +14,12 @@ SLICE_DIR := $(LAYOUT_ROOT)/slices
 PDN_DIR   := $(LAYOUT_ROOT)/pdn
 PLACE_DIR := $(LAYOUT_ROOT)/place
 ROUTE_DIR := $(LAYOUT_ROOT)/route_estimate
+CTS_DIR   := $(LAYOUT_ROOT)/cts
+GRT_DIR   := $(LAYOUT_ROOT)/global_route
+DRT_DIR   := $(LAYOUT_ROOT)/route
+FINAL_DIR := $(LAYOUT_ROOT)/final
+TIMING_DIR := $(LAYOUT_ROOT)/final_timing
+GDS_DIR   := $(LAYOUT_ROOT)/gds
 CHECK_DIR := $(LAYOUT_ROOT)/checks
 EQ_LAYOUT_DIR := $(LAYOUT_ROOT)/eqcheck_layout
 
@@ -23,12 +30,52 @@ EQ_LAYOUT_DIR := $(LAYOUT_ROOT)/eqcheck_layout
 PNR    := laypnr -threads $(NUM_CORES) -no_splash -exit
 PNR_PY := openroad -threads $(NUM_CORES) -python -exit
 
+# Detailed routing may take more threads where the machine has room; the count stays fixed for a run.
+ROUTE_THREADS ?= $(NUM_CORES)
+PNR_ROUTE := laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
 SLOW_LIB_FILES := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),$(LIBERTY_DIR)/$(group)_$(vt)_SS.lib)) $(MACRO_LIB)
+FAST_LIB_FILES := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
+  $(LIBERTY_DIR)/$(group)_$(vt)_$(FAST_LIB_CORNER).lib)) $(MACRO_LIB)
 
 export DESIGN_NAME = $(TOP)
 export LIB_FILES   = $(SLOW_LIB_FILES)
+export FAST_LIB_FILES
 export SDC_FILE
+export SHIFT_SDC_FILE
 export SYNTH_NETLIST
+
+# SETTINGS BY STAGE
+# Each stage depends on a file of the settings that it reads, rewritten only when one of their values
+# changes, so that a new value restarts the flow at the first stage that reads it.
+SETTINGS_DIR := $(LAYOUT_ROOT)/settings
+STAGE_SETTINGS_scan      := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DESIGN_NAME SYNTH_NETLIST TIELO_CELL_AND_PORT NUM_CORES
+STAGE_SETTINGS_floorplan := TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO \
+  CORE_MARGIN MACRO_HALO MACRO_WEST_OFFSET MACRO_EAST_OFFSET MACRO_PIN_CHANNEL TAPCELL_DISTANCE TAP_CELL_NAME \
+  SLICE_COUNT IO_PLACER_H IO_PLACER_V NUM_CORES
+STAGE_SETTINGS_slices    := SLICE_COUNT MACRO_HALO MACRO_PIN_CHANNEL
+STAGE_SETTINGS_pdn       := PDN_RAIL_WIDTH PDN_HORIZONTAL_WIDTH PDN_HORIZONTAL_PITCH PDN_VERTICAL_WIDTH PDN_VERTICAL_PITCH \
+  PDN_VERTICAL_OFFSET PDN_CUT_PITCH SUPPLY_LAYERS PDN_PIN_LAYER MACRO_HALO NUM_CORES
+STAGE_SETTINGS_place     := LIB_FILES SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS PLACE_DENSITY \
+  SCAN_CORE_CHAINS SYNC_FIRST_STAGE SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT NUM_CORES
+STAGE_SETTINGS_cts       := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL MACRO_HALO \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_CANDIDATES SRAM_SETUP_RESERVE \
+  SRAM_HOLD_TARGET SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT NUM_CORES
+STAGE_SETTINGS_global_route := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT NUM_CORES
+STAGE_SETTINGS_route     := LIB_FILES FAST_LIB_FILES SET_RC_TCL DETAILED_ROUTE_END_ITERATION FILL_CELLS ROUTE_THREADS
+STAGE_SETTINGS_final_timing := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL RCX_RULES NUM_CORES
+STAGE_SETTINGS_gds       := TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
+
+.PHONY: settings-refresh
+settings-refresh:
+
+$(SETTINGS_DIR)/%.txt: settings-refresh
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(STAGE_SETTINGS_$*),'$(name) = $($(name))') > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage keeps its log and its run time in seconds in its own folder.
 define timed
@@ -40,9 +87,9 @@ define timed
 	if [ $$status -ne 0 ]; then echo "stage failed, see $(1)/log.txt"; exit $$status; fi
 endef
 
-.PHONY: layout scan floorplan slices pdn place layout-picture route-estimate layout-checks layout-check-selftest layout-summary eqcheck-layout
+.PHONY: layout scan floorplan slices pdn place cts global-route route final-timing gds layout-picture route-estimate layout-checks final-checks layout-check-selftest layout-summary eqcheck-layout
 
-layout: place layout-picture layout-checks layout-summary
+layout: place layout-picture layout-checks gds final-timing final-checks layout-summary
 
 # LIBERTY
 # The kit ships most slow-corner views packed, so they are unpacked once for the whole layout.
@@ -55,30 +102,76 @@ $(LIBERTY_DIR)/.done:
 	done; done
 	@touch $@
 
+$(LIBERTY_DIR)/.fast_done:
+	@mkdir -p $(LIBERTY_DIR)
+	@for vt in $(VT_FLAVORS); do for group in $(LIB_GROUPS); do \
+	  set -- $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$(FAST_LIB_CORNER)_nldm_*.lib*; \
+	  if [ $$# -ne 1 ] || [ ! -f "$$1" ]; then echo "no single $$group $$vt $(FAST_LIB_CORNER) library"; exit 1; fi; \
+	  case $$1 in *.gz) zcat $$1 ;; *) cat $$1 ;; esac > $(LIBERTY_DIR)/$${group}_$${vt}_$(FAST_LIB_CORNER).lib; \
+	done; done
+	@touch $@
+
 # SCAN SWAP
 scan: $(SCAN_DIR)/scan.v
-$(SCAN_DIR)/scan.v: $(SYNTH_NETLIST) flow/scan_swap.tcl flow/common.tcl flow/config.mk $(LIBERTY_DIR)/.done
+$(SCAN_DIR)/scan.v: $(SYNTH_NETLIST) flow/scan_swap.tcl flow/common.tcl $(SETTINGS_DIR)/scan.txt $(LIBERTY_DIR)/.done
 	$(call timed,$(SCAN_DIR),$(PNR) flow/scan_swap.tcl)
 
 # FLOORPLAN
 floorplan: $(FP_DIR)/floorplan.def
-$(FP_DIR)/floorplan.def: $(SCAN_DIR)/scan.v flow/floorplan.py flow/layout_lib.py flow/config.mk
+$(FP_DIR)/floorplan.def: $(SCAN_DIR)/scan.v flow/floorplan.py flow/layout_lib.py $(SETTINGS_DIR)/floorplan.txt
 	$(call timed,$(FP_DIR),$(PNR_PY) flow/floorplan.py $(SCAN_DIR)/scan.v $(SCAN_DIR)/scan_area.txt $@)
 
 # SLICE REGISTERS
 slices: $(SLICE_DIR)/slices.def
-$(SLICE_DIR)/slices.def: $(FP_DIR)/floorplan.def flow/slice_place.py flow/layout_lib.py
+$(SLICE_DIR)/slices.def: $(FP_DIR)/floorplan.def flow/slice_place.py flow/layout_lib.py $(SETTINGS_DIR)/slices.txt
 	$(call timed,$(SLICE_DIR),$(PNR_PY) flow/slice_place.py $< $@)
 
 # POWER GRID
 pdn: $(PDN_DIR)/pdn.def
-$(PDN_DIR)/pdn.def: $(SLICE_DIR)/slices.def flow/pdn.tcl flow/common.tcl
+$(PDN_DIR)/pdn.def: $(SLICE_DIR)/slices.def flow/pdn.tcl flow/common.tcl $(SETTINGS_DIR)/pdn.txt
 	$(call timed,$(PDN_DIR),INPUT_DEF=$< $(PNR) flow/pdn.tcl)
 
 # PLACEMENT AND SCAN STITCHING
 place: $(PLACE_DIR)/placed.def
-$(PLACE_DIR)/placed.def: $(PDN_DIR)/pdn.def flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILE) $(LIBERTY_DIR)/.done
+$(PLACE_DIR)/placed.def: $(PDN_DIR)/pdn.def flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILE) $(LIBERTY_DIR)/.done \
+  $(SETTINGS_DIR)/place.txt
 	$(call timed,$(PLACE_DIR),INPUT_DEF=$< $(PNR) flow/place.tcl)
+
+# CLOCK TREE AND REPAIR AFTER IT
+cts: $(CTS_DIR)/cts.def
+$(CTS_DIR)/cts.def: $(PLACE_DIR)/placed.def flow/cts.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/cts.txt \
+  $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+	$(call timed,$(CTS_DIR),INPUT_DEF=$< $(PNR) flow/cts.tcl)
+
+# GLOBAL ROUTE, REPAIR ON IT AND ANTENNAS
+global-route: $(GRT_DIR)/global.odb
+$(GRT_DIR)/global.odb: $(CTS_DIR)/cts.def flow/global_route.tcl flow/scenes.tcl flow/common.tcl \
+  $(SETTINGS_DIR)/global_route.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timed,$(GRT_DIR),INPUT_DEF=$< $(PNR) flow/global_route.tcl)
+
+# DETAILED ROUTE AND FILL
+# The router's own database carries the global routes from the stage before, so it passes as .odb.
+route: $(FINAL_DIR)/final.def
+$(FINAL_DIR)/final.def: $(GRT_DIR)/global.odb flow/route.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route.txt
+	$(call timed,$(DRT_DIR),INPUT_DB=$< FINAL_DIR=$(FINAL_DIR) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  $(PNR_ROUTE) flow/route.tcl)
+
+# TIMING OF THE FINAL LAYOUT
+# The wires are extracted, and both modes are timed at the slow and fast corners as the constraints
+# state them.
+final-timing: $(FINAL_DIR)/timing.txt
+$(FINAL_DIR)/timing.txt: $(FINAL_DIR)/final.def flow/final_timing.tcl flow/scenes.tcl flow/common.tcl \
+  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timed,$(TIMING_DIR),INPUT_DEF=$< FINAL_DIR=$(FINAL_DIR) $(PNR) flow/final_timing.tcl)
+
+# GDS AND THE PICTURE OF THE ROUTED LAYOUT
+gds: $(FINAL_DIR)/final.gds doc/images/layout_final.png
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def flow/gds.py $(SETTINGS_DIR)/gds.txt
+	$(call timed,$(GDS_DIR),$(PYTHON) flow/gds.py --def $< --out $@ --tech $(KLAYOUT_TECH_FILE) \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --allow-empty '$(GDS_ALLOW_EMPTY)' $(GDS_FILES))
+
+doc/images/layout_final.png: $(FINAL_DIR)/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@
 
 layout-picture: doc/images/layout_placed.png
 doc/images/layout_placed.png: $(PLACE_DIR)/placed.def flow/picture.py
@@ -94,6 +187,13 @@ layout-checks: $(PLACE_DIR)/placed.def
 	$(PYTHON) tests/checks/slice_check.py --settings flow/config.mk --def $(PLACE_DIR)/placed.def \
 	  --table $(SLICE_DIR)/slice_sites.csv
 	$(PYTHON) tests/checks/floorplan_check.py --settings flow/config.mk --def $(PLACE_DIR)/placed.def \
+	  --scan-area $(SCAN_DIR)/scan_area.txt
+
+# The same checks on the routed and filled layout, taps kept within reach of every cell.
+final-checks: $(FINAL_DIR)/final.def
+	$(PYTHON) tests/checks/slice_check.py --settings flow/config.mk --def $(FINAL_DIR)/final.def \
+	  --table $(SLICE_DIR)/slice_sites.csv
+	$(PYTHON) tests/checks/floorplan_check.py --settings flow/config.mk --def $(FINAL_DIR)/final.def \
 	  --scan-area $(SCAN_DIR)/scan_area.txt
 
 layout-check-selftest: $(PLACE_DIR)/placed.def
