@@ -260,6 +260,15 @@ Clocks
 
 ``clk_fab`` drives only the AHB-Lite slave and the fabric side of the crossings.
 
+Clock tree
+----------
+
+Both trees are built from BUFx12 buffers after placement, with clusters of at most 30 sinks within 40 um, a skew bound of 30 ps and a slew bound of 50 ps. The clock wires are estimated as M5 (19 ohm/um against the platform's 51), the layer that the router gives them, so the tree's delays are not overestimated into extra buffering. The three clock gates sit on the ``clk_core`` tree like any sink, and their branches are built below them.
+
+The SRAMs' clock pins leave the net while the tree is built, because the tree builder would otherwise give the macros a tree of their own and clock them far from their read and write registers. Afterwards each macro gets a BUFx12 of its own beside its clock pin, since the pin loads 25 fF, about as much as a leaf of registers. Its input joins the net of the register tree, among the trunks and the nearest leaf drivers, that brings the hold slack of the macro's inputs to 15 ps at both corners while keeping at least 100 ps of setup slack. A macro clocked level with its registers would need several hold buffers on each of its 264 inputs to meet its 50 ps hold.
+
+The tree is timed with the SDC read again after it is built, so that the port budgets count from the mean clock arrival at the port registers. On the first routed layout the skew at SS was 42 ps, the latency 273 ps and the slew at the registers 25 ps at TT (r03).
+
 Resets and crossings
 --------------------
 
@@ -350,3 +359,8 @@ Flow
 The flow is a sequence of make stages, each saving its database: synthesis, scan swap, floorplan (die, macros, pins, slices), power grid, placement with scan stitching, clock tree, routing, ECO, and the GDS and hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The placed and routed layouts pass between the place-and-route tool and OpenROAD as DEF. CI runs the flow through global placement. The tools that run each step are listed in ``tools/README.rst``.
 
 The design is one flat level, so flat timing is the sign-off timing itself, and no separate flat run is needed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 28a0396, the last commit that changed ``rtl/``, with w = 8. It synthesizes to 43,823 standard cells of 6,680 um² (r01), and places and routes to 51,421 cells (r03). The outline that the freeze fixes, from 53% starting utilization of the scan netlist's 7,421.5 um² and the macros' 7,780.5 um², is a die of 140.076 × 210.114 um (29,431.9 um²) around a core of 137.916 × 207.900 um (28,672.7 um², 770 rows). A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
