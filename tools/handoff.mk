@@ -51,6 +51,9 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	@$(PYTHON) tests/checks/scan_shift.py table --netlist $(HANDOFF_DIR)/$(TOP).v \
 	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chains $(SCAN_CHAIN_REPORT)) --liberty $(SCAN_CELL_LIBS) \
 	  --out $(HANDOFF_DIR)/$(TOP)_scan_chains.csv
+	@if [ "$(HANDOFF_DEF)" = "$(HANDOFF_FINAL_DEF)" ]; then \
+	  if [ ! -f $(BUILD)/$(TOP)/final/final.gds ]; then echo "handoff: no GDS beside the final layout"; exit 1; fi; \
+	  cp $(BUILD)/$(TOP)/final/final.gds $(HANDOFF_DIR)/$(TOP).gds; fi
 	@cd $(HANDOFF_DIR) && sha256sum $(TOP)* > $(abspath $(HANDOFF_WORK))/sha256sums.txt
 	@echo "$(HANDOFF_DEF)" > $(HANDOFF_WORK)/source.txt
 	@ls -l $(HANDOFF_DIR)
