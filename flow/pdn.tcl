@@ -37,8 +37,10 @@ add_pdn_connect -grid core -layers "$strap_horizontal $strap_vertical" -cut_pitc
 
 # SRAM GRID
 # The macros' supply pins are horizontal M4 bars, so they reach the M9 straps above through via stacks.
+# Each stack keeps three columns of cuts: as wide as the 1.6 um strap, its M7 pads would break the
+# 640 nm limit on horizontal M7 shapes.
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE -halo $::env(MACRO_HALO)
-add_pdn_connect -grid sram -layers "M4 $strap_vertical" -cut_pitch "$cut $cut"
+add_pdn_connect -grid sram -layers "M4 $strap_vertical" -cut_pitch "$cut $cut" -max_columns 3
 
 pdngen
 check_power_grid -net VDD
