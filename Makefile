@@ -4,6 +4,7 @@ PYTHON    ?= python3
 RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
+SIGNOFF_RECORD ?=
 
 .PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early
 
@@ -40,10 +41,11 @@ xcheck:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-# The whole run passes only on SIGNOFF PASS; SIGNOFF OPEN exits 0 but is not signed off.
+# The whole run passes only on SIGNOFF PASS; SIGNOFF OPEN exits 0 but is not signed off. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv.
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep -q '^SIGNOFF PASS'
 
 signoff-early: $(BUILD)/$(TOP)/place/placed.def
