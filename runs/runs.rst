@@ -36,3 +36,23 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - not run
      - 47,229
      - 7,421 at the floorplan
+   * - `r03 <r03_first_signoff.rst>`_
+     - 920a035
+     - routed, GDS, whole sign-off (FAIL: drc, electrical, record)
+     - +83.3
+     - 0
+     - +0.5
+     - 0
+     - 327
+     - 51,421
+     - 8,119
+   * - `r04 <r04_signoff_pass.rst>`_
+     - 860b760
+     - routed, GDS, whole sign-off (PASS)
+     - +83.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 53,087
+     - 8,263
