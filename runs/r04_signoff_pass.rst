@@ -59,4 +59,10 @@ The three rules that r03 failed were traced to two causes in the layout and one 
 
 The project's own scripts passed on the same layout: the placement gate, the slice and floorplan checks on the placed and the routed layouts, the scan shift through all nine chains of the routed netlist, and the Vt share (1.36% SLVT of 53,087 cells). The extra cells over r03 are the port buffers and the hold buffers that the larger margin added.
 
-Not covered by this run: the DRC deck reads 66 of the die's 330 windows, so the other windows were checked in a separate run with another draw (``--only drc --seed 2``).
+The DRC deck reads 66 of the die's 330 windows in each run, so another draw was checked on the same layout (``--only drc --seed 2``)::
+
+    PASS  drc          3 of 3 items passed, 287 s
+            note: the deck ran on 66 of the die's 330 windows; --seed draws others
+            note: 46421 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The two draws together cover at most 132 of the 330 windows; the rest have not been read by the deck.
