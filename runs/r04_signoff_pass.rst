@@ -66,3 +66,12 @@ The DRC deck reads 66 of the die's 330 windows in each run, so another draw was 
             note: 46421 markers lie in 20 rules that stock blocks break too, and are not judged
 
 The two draws together cover at most 132 of the 330 windows; the rest have not been read by the deck.
+
+From a clean checkout
+---------------------
+
+``make signoff SIGNOFF_CORES=8`` was then run in a fresh clone of commit 63a6fbd, with an empty build folder. Every step passed (``signoff: 11 passed, 0 failed``), the routed DEF came out byte for byte equal to the one above, and the sign-off command, now with ``runs/signoff.csv`` to compare against, ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS kalix_mfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
