@@ -80,10 +80,15 @@ export SRAM_HOLD_TARGET     = 15
 export SETUP_SLACK_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = 15
 export HOLD_BUFFER_PERCENT  = 20
+# The kit's hold buffers fall under the bar on weak cells above, and are freed for hold repair alone.
+export HOLD_BUFFER_CELLS    = HB*_ASAP7_75t_L
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT = 0.0
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
 export DETAILED_ROUTE_END_ITERATION = 64
+# The router draws no wire on M1. One laid along a cell's pin widens the metal over the pin's V0 contact,
+# which must match the M1 width exactly, and pins on M1 are still reached by vias from M2.
+export DETAILED_ROUTE_ARGS  = -bottom_routing_layer M2
 export FILL_CELLS           = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -166,7 +166,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 stage_cell_count "after setup repair"
 scene_summary "after setup repair"
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 stage_cell_count "after hold repair"
 scene_summary "after hold repair"
 

@@ -41,7 +41,9 @@ report_checks -scene func_ff -path_delay min -group_path_count 10 -sort_by_slack
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 global_connect
 detailed_placement
 check_placement -verbose

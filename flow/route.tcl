@@ -12,7 +12,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 stage_cell_count "before detailed route"
 
 # DETAILED ROUTE
-detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
+  {*}$::env(DETAILED_ROUTE_ARGS)
 file delete $out/drc_routed.rpt
 detailed_route -check_only -output_drc $out/drc_routed.rpt
 set routed [marker_count $out/drc_routed.rpt]
