@@ -56,3 +56,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 53,087
      - 8,263
+   * - `r05 <r05_router_off_m1.rst>`_
+     - 6f309eb
+     - routed, GDS, whole sign-off (PASS)
+     - +84.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 52,399
+     - 8,118
