@@ -14,7 +14,7 @@ The macro via stacks of r04 were checked at several widths with the deck's M4 to
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS kalix_mfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A second DRC draw (``--seed 2``) on the same layout also passed.
+A second DRC draw (``--seed 2``) also passed, on a separate build of the same commit whose DEF and GDS are byte for byte the same.
 
 .. list-table::
    :header-rows: 1
