@@ -8,7 +8,7 @@ Placement in the MSM core
 
 The macro is taller than it is wide (height = 1.5 × width) and is meant to stand in a west-to-east row of the core's blocks. The loader abuts its west edge, where ``in_data`` runs in bit order from bit 0 at the north to bit 255 at the south, with ``in_valid`` and ``in_ready`` between bits 127 and 128. The bucket engine abuts its east edge, where ``out_data`` and ``out_digits`` run in the same order, bit i of both in slice i, with ``out_valid`` and ``out_ready`` between bits 127 and 128. The AHB-Lite pins are on the north edge, and the clocks, resets and scan pins on the south edge. The hand-off includes the pin order as a table.
 
-Signals use M1 to M7 inside the macro. The supply pins are on M9, fed by the core's M9 straps, and M8 and M9 carry the block's own grid. The core must not route signals over the block on M1 to M7.
+Signals use M1 to M7 inside the macro. The supply pins are on M9, fed by the core's M9 straps, and M8 and M9 carry the block's own grid. The LEF abstract blocks M1 to M8 over the whole block, so the core routes nothing across it below M9.
 
 Clocks and resets
 -----------------
