@@ -108,3 +108,10 @@ max = 16.0
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0.0
+
+# OUTLINE, frozen with the RTL
+# 53% starting utilization, height 1.5 times the width: die 140.076 x 210.114 um
+[[goal]]
+figure = "die_area_um2"
+min = 29431.5
+max = 29432.5
