@@ -16,9 +16,13 @@ export GDS_ALLOW_EMPTY      = fakeram7_64x256
 export PLACE_SITE           = asap7sc7p5t
 
 # FLOORPLAN
+# The outline is frozen with the RTL. It was sized for 53% starting utilization of the scan netlist and
+# the macros, with a height 1.5 times the width, and stays as it is whatever the netlist does later.
+export DIE_AREA             = 0 0 140.076 210.114
+export CORE_AREA            = 1.08 1.08 138.996 208.98
 export CORE_UTILIZATION     = 53
+export CORE_UTILIZATION_TOLERANCE = 0.5
 export DIE_ASPECT_RATIO     = 1.5
-export CORE_MARGIN          = 1.08
 export SLICE_COUNT          = 256
 export TAP_CELL_NAME        = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE     = 36
@@ -78,7 +82,10 @@ export SRAM_HOLD_TARGET     = 15
 
 # TIMING REPAIR
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 15
+export HOLD_MARGIN_CTS      = 5
+export HOLD_MARGIN_GLOBAL_ROUTE = 15
+export HOLD_MARGIN_ROUTE    = 8
+export HOLD_FINAL_MARGIN    = 6
 export HOLD_BUFFER_PERCENT  = 20
 # The kit's hold buffers fall under the bar on weak cells above, and are freed for hold repair alone.
 export HOLD_BUFFER_CELLS    = HB*_ASAP7_75t_L

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] hold_table.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set out $::env(RESULTS_DIR)
@@ -146,6 +148,10 @@ foreach item $sram_buffers {
 }
 stage_cell_count "after the clock tree"
 
+# SCAN CHAINS BY CLOCK LEAF
+scan::restitch_by_leaf $::env(SCAN_CORE_CHAINS) $::env(SYNC_FIRST_STAGE) $out/scan_chains.txt
+stage_cell_count "after restitching"
+
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -166,9 +172,14 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 stage_cell_count "after setup repair"
 scene_summary "after setup repair"
+set earlier [hold_buffer_names]
+set endpoints [hold_endpoint_table $out/hold_endpoints.csv $::env(HOLD_MARGIN_CTS)]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_CTS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -hold_missed_only
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+hold_summary "hold repair at $::env(HOLD_MARGIN_CTS) ps on the clock tree" $endpoints \
+  [hold_buffer_table $out/hold_buffers.csv $earlier]
 stage_cell_count "after hold repair"
 scene_summary "after hold repair"
 

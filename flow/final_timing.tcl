@@ -35,3 +35,13 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
 }
 report_clock_skew -digits 1 > $final/skew.txt
 report_clock_skew -hold -digits 1 >> $final/skew.txt
+
+# HOLD MARGIN
+# The block keeps a hold margin at the fast corner after routing, for what timing at the MSM core's level
+# reads worse than the block alone.
+set hold_fast [expr {min([worst_slack -min -scene func_ff], [worst_slack -min -scene shift_ff])}]
+puts [format "hold at FF after routing: %.1f ps, margin %s ps" $hold_fast $::env(HOLD_FINAL_MARGIN)]
+if {$hold_fast < $::env(HOLD_FINAL_MARGIN)} {
+  file delete $final/timing.txt
+  error "hold at FF is under the margin of $::env(HOLD_FINAL_MARGIN) ps"
+}

@@ -32,28 +32,17 @@ macro_height = macro_master.getHeight() / units
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros.values()) / units**2
 
 # OUTLINE
-# The core is the die less a margin on each side, sized so that the cells of the scan netlist and the
-# macros fill the target share of it. The margin is a whole number of rows and of double sites, so the
-# core's origin stays on both grids.
 site = next(found for found in (library.findSite(config["PLACE_SITE"]) for library in tech.getDB().getLibs()) if found)
 site_width = site.getWidth() / units
-row_height = site.getHeight() / units
-utilization = float(config["CORE_UTILIZATION"]) / 100.0
-aspect = float(config["DIE_ASPECT_RATIO"])
-margin = float(config["CORE_MARGIN"])
-core_target = (cell_area + macro_area) / utilization
-
-a = aspect
-b = -2 * margin * (1 + aspect)
-c = 4 * margin * margin - core_target
-die_width = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-core_sites = 2 * int(round((die_width - 2 * margin) / (2 * site_width)))
-core_width = core_sites * site_width
-die_width = core_width + 2 * margin
-die_height = aspect * die_width
-core_rows = int(math.floor((die_height - 2 * margin) / row_height + 1e-9))
-core_height = core_rows * row_height
-core = (margin, margin, margin + core_width, margin + core_height)
+# The die and core are fixed in the settings. The starting utilization of this netlist inside them is
+# reported for the floorplan check.
+die = [float(value) for value in config["DIE_AREA"].split()]
+core = tuple(float(value) for value in config["CORE_AREA"].split())
+die_width = die[2] - die[0]
+die_height = die[3] - die[1]
+core_area = (core[2] - core[0]) * (core[3] - core[1])
+print("outline: die %.3f x %.3f um, core %.3f x %.3f um, starting utilization %.2f%%"
+      % (die_width, die_height, core[2] - core[0], core[3] - core[1], 100.0 * (cell_area + macro_area) / core_area))
 
 design.evalTclString(
     "initialize_floorplan -die_area {0 0 %.3f %.3f} -core_area {%.3f %.3f %.3f %.3f} -site %s"
@@ -209,7 +198,9 @@ if unplaced:
 taps = sum(1 for inst in block.getInsts() if inst.getMaster().getType() == "CORE_WELLTAP")
 cells = sum(1 for inst in block.getInsts()
             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP")
-core_area = core_width * core_height
+core_width = core[2] - core[0]
+core_height = core[3] - core[1]
+core_rows = int(round(core_height / (site.getHeight() / units)))
 with open(os.path.join(results, "outline.txt"), "w") as report:
     print("die_width_um %.3f" % die_width, file=report)
     print("die_height_um %.3f" % die_height, file=report)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] hold_table.tcl]
 
 set_thread_count $::env(NUM_CORES)
 set out $::env(RESULTS_DIR)
@@ -41,9 +42,14 @@ report_checks -scene func_ff -path_delay min -group_path_count 10 -sort_by_slack
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set earlier [hold_buffer_names]
+set endpoints [hold_endpoint_table $out/hold_endpoints.csv $::env(HOLD_MARGIN_GLOBAL_ROUTE)]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GLOBAL_ROUTE) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  -hold_missed_only
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+hold_summary "hold repair at $::env(HOLD_MARGIN_GLOBAL_ROUTE) ps on global routes" $endpoints \
+  [hold_buffer_table $out/hold_buffers.csv $earlier]
 global_connect
 detailed_placement
 check_placement -verbose

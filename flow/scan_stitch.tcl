@@ -35,23 +35,24 @@ proc scan::centre {inst} {
 # through N uniform points short. The walk goes north on the west half and back south on the east half,
 # so both ends of a chain lie on the south side of its band.
 proc scan::serpentine {flops} {
-  if {[llength $flops] < 3} { return $flops }
-  set xs {}
-  set ys {}
-  foreach flop $flops {
-    lassign [scan::centre $flop] x y
-    lappend xs $x
-    lappend ys $y
-  }
+  scan::serpentine_points [lmap flop $flops { concat [scan::centre $flop] [list $flop] }]
+}
+
+# Items are {x y payload}, and the payloads come back in serpentine order.
+proc scan::serpentine_points {items} {
+  if {[llength $items] < 3} { return [lmap item $items { lindex $item 2 }] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
   set y0 [tcl::mathfunc::min {*}$ys]
   set y1 [tcl::mathfunc::max {*}$ys]
   set area [expr {max(1.0, double($x1 - $x0 + 1) * ($y1 - $y0 + 1))}]
-  set strip [expr {max(1.0, sqrt(3.0 * $area / [llength $flops]))}]
+  set strip [expr {max(1.0, sqrt(3.0 * $area / [llength $items]))}]
   set middle [expr {($x0 + $x1) / 2.0}]
   set keyed {}
-  foreach flop $flops x $xs y $ys {
+  foreach item $items {
+    lassign $item x y payload
     set band [expr {int(($y - $y0) / $strip)}]
     if {$x < $middle} {
       set key [expr {$band * 2}]
@@ -60,7 +61,7 @@ proc scan::serpentine {flops} {
       set key [expr {1000000 - $band * 2}]
       set along [expr {$band % 2 ? $x : -$x}]
     }
-    lappend keyed [list $key $along $flop]
+    lappend keyed [list $key $along $payload]
   }
   lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
 }
@@ -239,4 +240,192 @@ proc scan::stitch {core_chains first_stage_pattern report_file} {
   }
   close $report
   return $chains
+}
+
+# RESTITCHING BY CLOCK LEAF
+# Once the tree is built, each chain is laid again so that neighbours share a clock leaf wherever they
+# can. A link inside one leaf sees almost no skew and needs no hold buffer, while a link between two
+# leaves can see the whole skew of the tree. The chains keep their ports, their clocks and their bands
+# from north to south, and each visits its leaves in serpentine order.
+proc scan::leaf_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} { error "scan: [$flop getName] has no clock net" }
+  return $net
+}
+
+proc scan::pass_cell {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+
+# The net that feeds chain index's first SI, through the port buffer if there is one.
+proc scan::head_net {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [scan::pass_cell [$iterm getInst]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} { return $net }
+    set net $next
+  }
+  error "scan: no head net for chain $index"
+}
+
+# The pin that carries the last flop's QN towards scan_out index: a port buffer's input or the port.
+proc scan::tail_pin {index} {
+  set pin [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$pin getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { error "scan: scan_out\[$index\] has no driver" }
+    set inst [$driver getInst]
+    if {![scan::pass_cell $inst]} { return $pin }
+    set pin [$inst findITerm A]
+  }
+  error "scan: no tail pin for chain $index"
+}
+
+proc scan::order_by_leaf {flops} {
+  set leaves {}
+  foreach flop $flops { dict lappend leaves [[scan::leaf_of $flop] getName] $flop }
+  set items {}
+  dict for {leaf members} $leaves {
+    set sx 0
+    set sy 0
+    foreach flop $members {
+      lassign [scan::centre $flop] x y
+      incr sx $x
+      incr sy $y
+    }
+    lappend items [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $members]
+  }
+  set order {}
+  foreach members [scan::serpentine_points $items] { lappend order {*}[scan::serpentine $members] }
+  return $order
+}
+
+proc scan::restitch_by_leaf {core_chains first_stage_pattern report_file} {
+  set block [ord::get_db_block]
+  set chain_count [expr {$core_chains + 1}]
+  set heads {}
+  set tails {}
+  for {set index 0} {$index < $chain_count} {incr index} {
+    lappend heads [scan::head_net $index]
+    lappend tails [scan::tail_pin $index]
+  }
+
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} { continue }
+    set port [scan::clock_port [$inst findITerm CLK]]
+    if {$port eq ""} { error "scan: no clock port found for [$inst getName]" }
+    dict lappend domains $port $inst
+  }
+
+  # Whole leaves go to bands from north to south, each band is ordered by leaf, and the joined order is
+  # cut into equal chains, so that at most one leaf is split at each cut.
+  set leaves {}
+  foreach flop [dict get $domains clk_core] { dict lappend leaves [[scan::leaf_of $flop] getName] $flop }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set sy 0
+    foreach flop $members { incr sy [lindex [scan::centre $flop] 1] }
+    lappend keyed [list [expr {$sy / [llength $members]}] $members]
+  }
+  set count [llength [dict get $domains clk_core]]
+  set band {}
+  set taken 0
+  set band_index 0
+  set order {}
+  foreach item [lsort -integer -decreasing -index 0 $keyed] {
+    lappend band {*}[lindex $item 1]
+    incr taken [llength [lindex $item 1]]
+    if {$taken >= ($band_index + 1) * $count / $core_chains} {
+      lappend order {*}[scan::order_by_leaf $band]
+      set band {}
+      incr band_index
+    }
+  }
+  lappend order {*}[scan::order_by_leaf $band]
+  set chains {}
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [scan::order_synchronizers [lrange $order $first $last] $first_stage_pattern]
+  }
+  lappend chains [scan::order_synchronizers [scan::order_by_leaf [dict get $domains clk_fab]] $first_stage_pattern]
+
+  # Every SI leaves its net first, so that a buffer that fed scan inputs alone can be found and removed.
+  set old_nets {}
+  foreach chain $chains {
+    foreach flop $chain {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne "NULL"} { lappend old_nets [$si getNet] }
+      $si disconnect
+    }
+  }
+  foreach tail $tails { lappend old_nets [$tail getNet] }
+
+  set report [open $report_file w]
+  set links 0
+  set shared 0
+  set created 0
+  foreach chain $chains head $heads tail $tails index [scan::range $chain_count] {
+    set previous $head
+    set previous_leaf ""
+    foreach flop $chain {
+      [$flop findITerm SI] connect $previous
+      set qn [$flop findITerm QN]
+      if {[$qn getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_link_${index}_[incr created]"]
+        $qn connect $net
+      }
+      set previous [$qn getNet]
+      set leaf [[scan::leaf_of $flop] getName]
+      if {$previous_leaf ne ""} {
+        incr links
+        if {$leaf eq $previous_leaf} { incr shared }
+      }
+      set previous_leaf $leaf
+    }
+    $tail disconnect
+    $tail connect $previous
+    set domain [expr {$index < $core_chains ? "clk_core" : "clk_fab"}]
+    puts $report [format "chain %d %s %d flops first %s last %s" $index $domain [llength $chain] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  }
+  close $report
+
+  # Buffers left driving nothing, and nets left with no pin, go.
+  set removed 0
+  foreach net [lsort -unique $old_nets] {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads]} { break }
+      set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+      if {![llength $drivers]} {
+        odb::dbNet_destroy $net
+        break
+      }
+      set inst [[lindex $drivers 0] getInst]
+      if {![scan::pass_cell $inst] || [string match scan_en_buffer_* [$inst getName]]} { break }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  puts [format "scan: restitched %d chains, %d of %d links inside one clock leaf, %d buffers removed" \
+    $chain_count $shared $links $removed]
+  return $chains
+}
+
+proc scan::range {count} {
+  set values {}
+  for {set value 0} {$value < $count} {incr value} { lappend values $value }
+  return $values
 }

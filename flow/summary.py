@@ -3,7 +3,8 @@ import re
 import sys
 
 root = sys.argv[1]
-stages = ["scan", "floorplan", "slices", "pdn", "place", "route_estimate"]
+stages = ["scan", "floorplan", "slices", "pdn", "place", "route_estimate", "cts", "global_route", "route",
+          "route_extract", "route_repair", "final_timing"]
 
 
 def read(stage, name):
@@ -52,3 +53,16 @@ if total:
     print("global route: usage %s, overflow %s horizontal, %s vertical, %s total" % total.groups()[2:])
 for net, drop in re.findall(r"Net\s+: (\S+)\n(?:.*\n)*?Percentage drop\s+: (\S+ %)", route):
     print("static drop on %s: %s" % (net, drop))
+
+# HOLD REPAIR BY STAGE
+for stage in ("cts", "global_route", "route_repair"):
+    table = re.search(r"^(hold (?:repair at|on the routed).*\n(?:  .*\n)+)", read(stage, "log.txt"), re.M)
+    if table:
+        print()
+        print(table.group(1).rstrip())
+
+# FINAL TIMING
+final = read("final", "timing.txt")
+if final:
+    print()
+    print(final.rstrip())

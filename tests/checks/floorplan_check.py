@@ -9,6 +9,7 @@ import layout_files as files
 WEST_MACROS = ["k", "x"]
 EAST_MACROS = ["y", "d", "e"]
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+SIGNAL_TOP_LAYER = "M7"
 PIN_TOLERANCE_UM = 0.07
 FLUSH_UM = 0.01
 PASS_CELLS = ("BUF", "HB", "INV", "CKINV", "CKBUF")
@@ -38,16 +39,23 @@ def side_of(design, pin):
 
 
 def check_outline(report, settings, design, macros, scan_area):
+    die = design.die
+    fixed_die = [float(value) for value in settings["DIE_AREA"].split()]
+    fixed_core = [float(value) for value in settings["CORE_AREA"].split()]
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, fixed_die)),
+                 "die %s um as the settings fix it (%s)" % (" ".join("%.3f" % v for v in die), settings["DIE_AREA"]))
     x1, y1, x2, y2, _ = files.core_box(design)
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip((x1, y1, x2, y2), fixed_core)),
+                 "core %.3f %.3f %.3f %.3f um as the settings fix it (%s)" % (x1, y1, x2, y2, settings["CORE_AREA"]))
     core_area = (x2 - x1) * (y2 - y1)
     macro_area = sum(macros[c.master].width * macros[c.master].height
                      for c in design.components.values() if macros[c.master].cls.startswith("BLOCK"))
     utilization = 100.0 * (scan_area + macro_area) / core_area
     target = float(settings["CORE_UTILIZATION"])
-    report.check(abs(utilization - target) <= 0.5,
-                 "starting utilization %.2f%% within half a point of %.0f%% (%.1f um2 of cells and %.1f of macros over %.1f)"
-                 % (utilization, target, scan_area, macro_area, core_area))
-    die = design.die
+    tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
+    report.check(abs(utilization - target) <= tolerance,
+                 "starting utilization %.2f%% within %.1f point of %.0f%% (%.1f um2 of cells and %.1f of macros over %.1f)"
+                 % (utilization, tolerance, target, scan_area, macro_area, core_area))
     width = die[2] - die[0]
     height = die[3] - die[1]
     aspect = float(settings["DIE_ASPECT_RATIO"])
@@ -409,6 +417,27 @@ def check_settings(report, settings, design):
     supply_pins = [pin for pin in design.pins.values() if pin.use in ("POWER", "GROUND")]
     layers = {shape[0] for pin in supply_pins for shape in pin.shapes}
     report.check(supply_pins and layers == {"M9"}, "block supply pins on %s" % ", ".join(sorted(layers)))
+
+    # Routed signal wires and vias
+    routing, vias = files.read_tech(settings["TECH_LEF"])
+    vias.update(design.vias)
+    bottom = settings.get("MIN_ROUTING_LAYER") or routing[0]
+    allowed = routing[routing.index(bottom):routing.index(SIGNAL_TOP_LAYER) + 1] if bottom in routing else []
+    counts = {"layer": 0, "via": 0}
+    outside = []
+    for (kind, name), (count, net) in sorted(design.wiring.items()):
+        counts[kind] += count
+        if kind == "layer" and name not in allowed:
+            outside.append("%d segments on %s, first in %s" % (count, name, net))
+        elif kind == "via" and name not in vias:
+            outside.append("%d vias %s of no known layers, first in %s" % (count, name, net))
+        elif kind == "via":
+            wrong = sorted(layer for layer in vias[name] if layer in routing and layer not in allowed)
+            if wrong:
+                outside.append("%d vias %s to %s, first in %s" % (count, name, "/".join(wrong), net))
+    report.check(allowed and not outside, "signal wiring on %s to %s only, %d segments and %d vias (%d layers or vias outside%s)"
+                 % (bottom, SIGNAL_TOP_LAYER, counts["layer"], counts["via"], len(outside),
+                    ", first " + outside[0] if outside else ""))
 
 
 def main():

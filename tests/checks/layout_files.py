@@ -143,6 +143,8 @@ class Design:
         self.nets = {}  # name: [(inst, pin)], inst "PIN" for a port
         self.special = []  # (net, layer, width, shape, points)
         self.special_vias = []
+        self.vias = {}  # name: layers, from the VIAS section
+        self.wiring = {}  # (layer or via, name): [count, first net], regular nets only
 
 
 def statements(text):
@@ -159,7 +161,7 @@ def read_def(path, nets=True):
     design = Design()
     text = open(path).read()
     sections = {}
-    for match in re.finditer(r"^(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
+    for match in re.finditer(r"^(VIAS|COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+\s*;(.*?)^END \1", text, re.S | re.M):
         sections[match.group(1)] = match.group(2).replace("\n", " ")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
     if units:
@@ -172,6 +174,17 @@ def read_def(path, nets=True):
     for match in re.finditer(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         name, site, x, y, orient, count, _, step, _ = match.groups()
         design.rows.append((name, site, int(x) * scale, int(y) * scale, orient, int(count), int(step) * scale))
+
+    for words in statements(sections.get("VIAS", "")):
+        if words[0] != "-":
+            continue
+        layers = set()
+        for index, word in enumerate(words[:-1]):
+            if word in ("RECT", "POLYGON"):
+                layers.add(words[index + 1])
+            elif word == "LAYERS":
+                layers.update(words[index + 1:index + 4])
+        design.vias[words[1]] = layers
 
     for words in statements(sections.get("COMPONENTS", "")):
         if words[0] != "-":
@@ -247,6 +260,7 @@ def read_def(path, nets=True):
                 members.append((words[index + 1], words[index + 2]))
                 index += 4
             design.nets[words[1]] = members
+            read_wiring(design, words[1], words[index:])
 
     for words in statements(sections.get("SPECIALNETS", "")):
         if words[0] != "-":
@@ -282,6 +296,62 @@ def read_def(path, nets=True):
                 continue
             index += 1
     return design
+
+
+def read_wiring(design, net, words):
+    """Counts the layer of each routed segment of a net and each via placed on it."""
+    segment = False
+    index = 0
+    while index < len(words):
+        word = words[index]
+        key = None
+        step = 1
+        if word == "(":
+            step = words.index(")", index) - index + 1
+        elif word == "+":
+            segment = False
+        elif word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+            segment = True
+            key = ("layer", words[index + 1])
+            step = 2
+        elif not segment or word in ("TAPER", "RECT", "VIRTUAL", "N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+            pass
+        elif word in ("TAPERRULE", "STYLE", "MASK"):
+            step = 2
+        else:
+            key = ("via", word)
+        if key:
+            entry = design.wiring.setdefault(key, [0, net])
+            entry[0] += 1
+        index += step
+
+
+# TECHNOLOGY LEF
+def read_tech(path):
+    """Routing layers from the bottom up, and the layers of each fixed via."""
+    if not os.path.exists(path):
+        raise CheckError("no technology LEF %s" % path)
+    routing = []
+    vias = {}
+    layer = None
+    block = None
+    for line in open(path):
+        words = line.split()
+        if len(words) < 2:
+            continue
+        if words[0] in ("VIA", "VIARULE") and block is None:
+            block = words[1]
+            if words[0] == "VIA":
+                vias[block] = set()
+        elif words[0] == "END" and words[1] == block:
+            block = None
+        elif words[0] == "LAYER" and block in vias:
+            vias[block].add(words[1])
+        elif words[0] == "LAYER" and block is None:
+            layer = words[1]
+        elif words[:2] == ["TYPE", "ROUTING"] and block is None and layer not in routing:
+            routing.append(layer)
+    return routing, vias
 
 
 def library_paths(settings):

@@ -99,6 +99,11 @@ def main():
     open(settings, "w").write(re.sub(r"(export MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", open(args.settings).read()))
     cases.append(("floorplan", "signals allowed on M8", ["--settings", settings, "--scan-area", args.scan_area,
                                                          "--def", args.def_file], 1))
+    # A placed layout has no routing, so one wire is added to the first net that the NETS section lists.
+    high_wire = os.path.join(args.work, "signal_wire_m8.def")
+    first_net = text.index(" + USE SIGNAL", text.index("\nNETS "))
+    open(high_wire, "w").write(text[:first_net] + " + ROUTED M8 ( 50000 100000 ) ( 52000 * )" + text[first_net:])
+    cases.append(("floorplan", "a signal wire on M8", floorplan_args + ["--def", high_wire], 1))
     broken = os.path.join(args.work, "chain_broken.def")
     nets = text.index("\nNETS ")
     open(broken, "w").write(text[:nets] + text[nets:].replace("( PIN scan_out[3] ) ", "", 1))
