@@ -17,6 +17,8 @@ ROUTE_DIR := $(LAYOUT_ROOT)/route_estimate
 CTS_DIR   := $(LAYOUT_ROOT)/cts
 GRT_DIR   := $(LAYOUT_ROOT)/global_route
 DRT_DIR   := $(LAYOUT_ROOT)/route
+REPAIR_DIR := $(LAYOUT_ROOT)/route_repair
+EXTRACT_DIR := $(LAYOUT_ROOT)/route_extract
 FINAL_DIR := $(LAYOUT_ROOT)/final
 TIMING_DIR := $(LAYOUT_ROOT)/final_timing
 GDS_DIR   := $(LAYOUT_ROOT)/gds
@@ -50,8 +52,8 @@ export SYNTH_NETLIST
 # changes, so that a new value restarts the flow at the first stage that reads it.
 SETTINGS_DIR := $(LAYOUT_ROOT)/settings
 STAGE_SETTINGS_scan      := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES DESIGN_NAME SYNTH_NETLIST TIELO_CELL_AND_PORT NUM_CORES
-STAGE_SETTINGS_floorplan := TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PLACE_SITE CORE_UTILIZATION DIE_ASPECT_RATIO \
-  CORE_MARGIN MACRO_HALO MACRO_WEST_OFFSET MACRO_EAST_OFFSET MACRO_PIN_CHANNEL TAPCELL_DISTANCE TAP_CELL_NAME \
+STAGE_SETTINGS_floorplan := TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PLACE_SITE DIE_AREA CORE_AREA \
+  MACRO_HALO MACRO_WEST_OFFSET MACRO_EAST_OFFSET MACRO_PIN_CHANNEL TAPCELL_DISTANCE TAP_CELL_NAME \
   SLICE_COUNT IO_PLACER_H IO_PLACER_V NUM_CORES
 STAGE_SETTINGS_slices    := SLICE_COUNT MACRO_HALO MACRO_PIN_CHANNEL
 STAGE_SETTINGS_pdn       := PDN_RAIL_WIDTH PDN_HORIZONTAL_WIDTH PDN_HORIZONTAL_PITCH PDN_VERTICAL_WIDTH PDN_VERTICAL_PITCH \
@@ -61,13 +63,17 @@ STAGE_SETTINGS_place     := LIB_FILES SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_L
 STAGE_SETTINGS_cts       := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL MACRO_HALO \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS CTS_ROOT_BUF CTS_BUF_LIST CTS_WIRE_LAYER \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SRAM_CLOCK_CANDIDATES SRAM_SETUP_RESERVE \
-  SRAM_HOLD_TARGET SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS NUM_CORES
+  SRAM_HOLD_TARGET SETUP_SLACK_MARGIN HOLD_MARGIN_CTS HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS SCAN_CORE_CHAINS \
+  SYNC_FIRST_STAGE NUM_CORES
 STAGE_SETTINGS_global_route := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER DONT_USE_CELLS ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS NUM_CORES
-STAGE_SETTINGS_route     := LIB_FILES FAST_LIB_FILES SET_RC_TCL DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS FILL_CELLS \
+  SETUP_SLACK_MARGIN HOLD_MARGIN_GLOBAL_ROUTE HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS NUM_CORES
+STAGE_SETTINGS_route     := LIB_FILES FAST_LIB_FILES SET_RC_TCL DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS \
   ROUTE_THREADS
-STAGE_SETTINGS_final_timing := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL RCX_RULES NUM_CORES
+STAGE_SETTINGS_route_repair := LIB_FILES FAST_LIB_FILES SET_RC_TCL DONT_USE_CELLS HOLD_MARGIN_ROUTE \
+  HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS FILL_CELLS ROUTE_THREADS
+STAGE_SETTINGS_final_timing := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL RCX_RULES HOLD_FINAL_MARGIN \
+  NUM_CORES
 STAGE_SETTINGS_gds       := TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
 
 .PHONY: settings-refresh
@@ -88,7 +94,7 @@ define timed
 	if [ $$status -ne 0 ]; then echo "stage failed, see $(1)/log.txt"; exit $$status; fi
 endef
 
-.PHONY: layout scan floorplan slices pdn place cts global-route route final-timing gds layout-picture route-estimate layout-checks final-checks layout-check-selftest layout-summary eqcheck-layout
+.PHONY: layout scan floorplan slices pdn place cts global-route route route-repair final-timing gds layout-picture route-estimate layout-checks final-checks layout-check-selftest layout-summary eqcheck-layout
 
 layout: place layout-picture layout-checks gds final-timing final-checks layout-summary
 
@@ -140,22 +146,34 @@ $(PLACE_DIR)/placed.def: $(PDN_DIR)/pdn.def flow/place.tcl flow/scan_stitch.tcl 
 
 # CLOCK TREE AND REPAIR AFTER IT
 cts: $(CTS_DIR)/cts.def
-$(CTS_DIR)/cts.def: $(PLACE_DIR)/placed.def flow/cts.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/cts.txt \
+$(CTS_DIR)/cts.def: $(PLACE_DIR)/placed.def flow/cts.tcl flow/scenes.tcl flow/common.tcl flow/scan_stitch.tcl \
+  flow/hold_table.tcl $(SETTINGS_DIR)/cts.txt \
   $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
 	$(call timed,$(CTS_DIR),INPUT_DEF=$< $(PNR) flow/cts.tcl)
 
 # GLOBAL ROUTE, REPAIR ON IT AND ANTENNAS
 global-route: $(GRT_DIR)/global.odb
-$(GRT_DIR)/global.odb: $(CTS_DIR)/cts.def flow/global_route.tcl flow/scenes.tcl flow/common.tcl \
+$(GRT_DIR)/global.odb: $(CTS_DIR)/cts.def flow/global_route.tcl flow/scenes.tcl flow/common.tcl flow/hold_table.tcl \
   $(SETTINGS_DIR)/global_route.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 	$(call timed,$(GRT_DIR),INPUT_DEF=$< $(PNR) flow/global_route.tcl)
 
-# DETAILED ROUTE AND FILL
+# DETAILED ROUTE
 # The router's own database carries the global routes from the stage before, so it passes as .odb.
-route: $(FINAL_DIR)/final.def
-$(FINAL_DIR)/final.def: $(GRT_DIR)/global.odb flow/route.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route.txt
-	$(call timed,$(DRT_DIR),INPUT_DB=$< FINAL_DIR=$(FINAL_DIR) ROUTE_THREADS=$(ROUTE_THREADS) \
-	  $(PNR_ROUTE) flow/route.tcl)
+route: $(DRT_DIR)/routed.odb
+$(DRT_DIR)/routed.odb: $(GRT_DIR)/global.odb flow/route.tcl flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route.txt
+	$(call timed,$(DRT_DIR),INPUT_DB=$< ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route.tcl)
+
+# HOLD REPAIR AFTER ROUTING, AND FILL
+# The repair times the wires as extracted from the routed DEF, which is how the sign-off reads them.
+$(EXTRACT_DIR)/routed.spef: $(DRT_DIR)/routed.odb flow/extract.tcl flow/scenes.tcl flow/common.tcl \
+  $(SETTINGS_DIR)/final_timing.txt
+	$(call timed,$(EXTRACT_DIR),INPUT_DEF=$(DRT_DIR)/routed.def SPEF_OUT=$@ $(PNR) flow/extract.tcl)
+
+route-repair: $(FINAL_DIR)/final.def
+$(FINAL_DIR)/final.def: $(DRT_DIR)/routed.odb $(EXTRACT_DIR)/routed.spef flow/route_repair.tcl flow/hold_table.tcl \
+  flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route_repair.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+	$(call timed,$(REPAIR_DIR),INPUT_DB=$< ROUTED_SPEF=$(EXTRACT_DIR)/routed.spef FINAL_DIR=$(FINAL_DIR) \
+	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route_repair.tcl)
 
 # TIMING OF THE FINAL LAYOUT
 # The wires are extracted, and both modes are timed at the slow and fast corners as the constraints
