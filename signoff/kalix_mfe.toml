@@ -75,3 +75,58 @@ reason = "scan flip-flops are swapped in before the floorplan and the chains are
 # POWER
 [power]
 workload = "test=workload"
+
+# FAULTS IN THE OWN SIGN-OFF SCRIPTS
+# The commands call the scripts directly, or make targets with no layout prerequisite, because the copy's
+# sources are newer than its build and make would otherwise remake the layout.
+[[fault]]
+name = "slice_register_off_site"
+build = "python3 tests/faults/damage_layout.py register-off-site --def build/kalix_mfe/final/final.def --table build/kalix_mfe/slices/slice_sites.csv"
+command = "python3 tests/checks/slice_check.py --settings flow/config.mk --def build/kalix_mfe/final/final.def --table build/kalix_mfe/slices/slice_sites.csv"
+says = "FAIL: every register within 1.0 um of its site"
+needs = ["build/kalix_mfe/final/final.def"]
+
+[[fault]]
+name = "slice_register_out_of_slice"
+build = "python3 tests/faults/damage_layout.py register-out-of-slice --def build/kalix_mfe/final/final.def --table build/kalix_mfe/slices/slice_sites.csv"
+command = "python3 tests/checks/slice_check.py --settings flow/config.mk --def build/kalix_mfe/final/final.def --table build/kalix_mfe/slices/slice_sites.csv"
+says = "FAIL: every register and its pins inside the rows of its slice"
+needs = ["build/kalix_mfe/final/final.def"]
+
+[[fault]]
+name = "signal_wire_on_m8"
+build = "python3 tests/faults/damage_layout.py signal-wire-m8 --def build/kalix_mfe/final/final.def"
+command = "python3 tests/checks/floorplan_check.py --settings flow/config.mk --def build/kalix_mfe/final/final.def --scan-area build/kalix_mfe/scan/scan_area.txt"
+says = "FAIL: signal wiring on M1 to M7 only"
+needs = ["build/kalix_mfe/final/final.def"]
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/damage_chain.py cut --netlist build/kalix_mfe/final/final.v --liberty-dir build/kalix_mfe/liberty --chain 6"
+command = "make check-scan NETLIST=build/kalix_mfe/final/final.v"
+says = "FAIL: chain 6 is one path from scan_in to scan_out"
+needs = ["build/kalix_mfe/final/final.v", "build/kalix_mfe/liberty/AO_LVT_SS.lib", "build/kalix_mfe/liberty/AO_SLVT_SS.lib",
+         "build/kalix_mfe/liberty/OA_LVT_SS.lib", "build/kalix_mfe/liberty/OA_SLVT_SS.lib", "build/kalix_mfe/liberty/SEQ_LVT_SS.lib",
+         "build/kalix_mfe/liberty/SEQ_SLVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_LVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_SLVT_SS.lib"]
+
+[[fault]]
+name = "scan_chain_reordered"
+build = "python3 tests/faults/damage_chain.py reorder --netlist build/kalix_mfe/final/final.v --liberty-dir build/kalix_mfe/liberty --chain 2"
+command = "make check-scan NETLIST=build/kalix_mfe/final/final.v"
+says = "FAIL: chain 2 starts and ends at the flops that the chain report names"
+needs = ["build/kalix_mfe/final/final.v", "build/kalix_mfe/liberty/AO_LVT_SS.lib", "build/kalix_mfe/liberty/AO_SLVT_SS.lib",
+         "build/kalix_mfe/liberty/OA_LVT_SS.lib", "build/kalix_mfe/liberty/OA_SLVT_SS.lib", "build/kalix_mfe/liberty/SEQ_LVT_SS.lib",
+         "build/kalix_mfe/liberty/SEQ_SLVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_LVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_SLVT_SS.lib"]
+
+[[fault]]
+name = "slvt_share_over_limit"
+build = "python3 tests/faults/damage_layout.py slvt-share --def build/kalix_mfe/final/final.def"
+command = "make check-vt DEF=build/kalix_mfe/final/final.def"
+says = "over the limit of 25%"
+needs = ["build/kalix_mfe/final/final.def"]
+
+[[fault]]
+name = "out_valid_unknown_after_reset"
+patch = "tests/faults/out_valid_unreset.patch"
+command = "make xcheck"
+says = "control output unknown after the core reset"
