@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early
+.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early views
 
 all: layout
 
@@ -28,6 +28,20 @@ unit:
 # FOUR-STATE RESET CHECK
 xcheck:
 	XCHECK_DIR=$(BUILD)/xcheck bash tests/xcheck.sh
+
+# HAND-OFF VIEWS
+# The views that are committed under views/. make views copies them from the last make handoff, and the
+# sign-off command holds each new build to them.
+VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_shift_ss.lib $(TOP)_shift_ff.lib \
+  $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_pins.csv $(TOP)_scan_chains.csv
+
+views:
+	@for view in $(VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)/handoff/$$view ]; then echo "views: no $(BUILD)/$(TOP)/handoff/$$view, run make handoff"; exit 1; fi; \
+	done
+	@mkdir -p views
+	@for view in $(VIEWS); do cp $(BUILD)/$(TOP)/handoff/$$view views/$$view; done
+	@echo "views: $(words $(VIEWS)) files from $$(cat $(BUILD)/$(TOP)/handoff/work/source.txt) copied to views/"
 
 -include tools/tools.mk
 -include tools/synth.mk

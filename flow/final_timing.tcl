@@ -33,6 +33,11 @@ foreach scene {func_ss func_ff shift_ss shift_ff} {
   report_checks -scene $scene -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
     -digits 1 > $final/hold_$scene.txt
 }
+set scan_inputs [get_pins -hierarchical */SI]
+foreach scene {shift_ss shift_ff} {
+  report_checks -scene $scene -path_delay min -to $scan_inputs -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $final/hold_${scene}_scan.txt
+}
 report_clock_skew -digits 1 > $final/skew.txt
 report_clock_skew -hold -digits 1 >> $final/skew.txt
 

@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::env(NUM_CORES)
 set out $::env(RESULTS_DIR)
 set corner [string tolower $::env(HANDOFF_CORNER)]
-set name "$::env(DESIGN_NAME)_$corner"
+set mode $::env(HANDOFF_MODE)
+set name [expr {$mode eq "func" ? "$::env(DESIGN_NAME)_$corner" : "$::env(DESIGN_NAME)_${mode}_$corner"}]
+set spef $::env(HANDOFF_SPEF)
 read_stage_def $::env(INPUT_DEF)
 set ::clock_tree_built $::env(HANDOFF_CLOCK_TREE)
 read_constraints
@@ -21,15 +23,15 @@ foreach net [[ord::get_db_block] getNets] {
 puts "parasitics: [expr {$routed ? {extracted from the routing} : {estimated from the placement}}]"
 if {$routed} {
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-  write_spef $out/$name.spef
-  read_spef $out/$name.spef
+  write_spef $spef
+  read_spef $spef
 } else {
-  estimate_parasitics -placement -spef_file $out/$name.spef
+  estimate_parasitics -placement -spef_file $spef
 }
 
 # TIMING
-timing_summary "$::env(HANDOFF_CORNER) setup"
-puts [format "%s hold: WNS %.1f ps" $::env(HANDOFF_CORNER) [expr {[sta::worst_slack_cmd min] * 1e12}]]
+timing_summary "$mode $::env(HANDOFF_CORNER) setup"
+puts [format "%s %s hold: WNS %.1f ps" $mode $::env(HANDOFF_CORNER) [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 # TIMING MODEL
 write_timing_model -library_name $name $out/$name.lib

@@ -47,8 +47,8 @@ for bterm in block.getBTerms():
 
 rows.sort(key=lambda row: row[0])
 with open(table, "w", newline="") as handle:
-    writer = csv.writer(handle)
-    writer.writerow(["pin", "edge", "layer", "position_um", "slice"])
+    writer = csv.writer(handle, lineterminator="\n")
+    writer.writerow(["pin", "side", "layer", "position_um", "slice"])
     for _, name, edge, layer, position, slice_index in rows:
         writer.writerow([name, edge, layer, "%.3f" % position, slice_index])
 

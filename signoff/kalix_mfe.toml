@@ -72,6 +72,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in before the floorplan and the chains are stitched after global placement"
 
+# HAND-OFF VIEWS
+# Copied by make views from the last make handoff. A new build must give the same files.
+[[rebuilt]]
+committed = "views/kalix_mfe.lef"
+built = "build/kalix_mfe/handoff/kalix_mfe.lef"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_ss.lib"
+built = "build/kalix_mfe/handoff/kalix_mfe_ss.lib"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_ff.lib"
+built = "build/kalix_mfe/handoff/kalix_mfe_ff.lib"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_shift_ss.lib"
+built = "build/kalix_mfe/handoff/kalix_mfe_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_shift_ff.lib"
+built = "build/kalix_mfe/handoff/kalix_mfe_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_func.sdc"
+built = "build/kalix_mfe/handoff/kalix_mfe_func.sdc"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_shift.sdc"
+built = "build/kalix_mfe/handoff/kalix_mfe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_pins.csv"
+built = "build/kalix_mfe/handoff/kalix_mfe_pins.csv"
+
+[[rebuilt]]
+committed = "views/kalix_mfe_scan_chains.csv"
+built = "build/kalix_mfe/handoff/kalix_mfe_scan_chains.csv"
+
 # POWER
 [power]
 workload = "test=workload"

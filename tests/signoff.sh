@@ -17,6 +17,10 @@ step xcheck make xcheck
 step layout make layout
 step handoff make handoff
 
+# TIMING MODELS AGAINST THE BLOCK
+step check-models make check-models
+step check-models-selftest make check-models-selftest
+
 # SIGN-OFF COMMAND
 step signoff make signoff-run
 

@@ -649,13 +649,14 @@ def prepare(args):
 
 def write_table(path, chains, report):
     with open(path, "w") as handle:
-        print("chain,clock,flops,inversions,first,last", file=handle)
+        print("chain,clock,length,inversions,scan_in,scan_out,first_flop,last_flop", file=handle)
         for chain in chains:
             index = chain["chain"]
             clock = report.get(index, {}).get("clock", "clk_core" if index < CORE_CHAINS else "clk_fab")
             flops = chain["flops"]
-            print("%d,%s,%d,%d,%s,%s" % (index, clock, len(flops), chain["inversions"],
-                                         flops[0] if flops else "", flops[-1] if flops else ""), file=handle)
+            print("%d,%s,%d,%d,scan_in[%d],scan_out[%d],%s,%s" % (
+                index, clock, len(flops), chain["inversions"], index, index,
+                flops[0] if flops else "", flops[-1] if flops else ""), file=handle)
 
 
 def table(args):
