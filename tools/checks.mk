@@ -86,3 +86,95 @@ check-vt-selftest:
 	  cat $(VT_CHECK_DIR)/selftest.txt; echo "FAIL: the check passed a layout over the SLVT limit"; exit 1; fi
 	@grep '^FAIL' $(VT_CHECK_DIR)/selftest.txt
 	@echo "pass: the layout over the SLVT limit fails"
+
+# TIMING MODELS AGAINST THE BLOCK
+# The block is timed on its final layout, and each hand-off model in a harness that wires every port of
+# the model to a top port of the same name. Both take the same constraints, one mode and one corner a
+# session. The harness also reads the driving cell's library, and the SRAM's view so that the constraints
+# find every cell that they name.
+MODEL_CHECK_DIR    ?= $(CHECKS_ROOT)/models
+MODEL_SELFTEST_DIR := $(CHECKS_ROOT)/models_selftest
+MODEL_VIEW_DIR     ?= $(BUILD)/$(TOP)/handoff
+# The models' arcs are tables in slew and load, written without the clock ports' driving cell, and the
+# harness derates each delay arc as a whole where the block derates every cell and net. On a build of
+# commit 504102c these moved no group by more than 7.4 ps, so the check allows 10 ps. No boundary path
+# runs through an SRAM. The block's credit for the clock tree that it shares with its reference register
+# is taken out of the comparison instead, since it reached 37 ps.
+MODEL_TOLERANCE_PS ?= 10
+MODEL_LIB_func_SS  ?= $(MODEL_VIEW_DIR)/$(TOP)_ss.lib
+MODEL_LIB_func_FF  ?= $(MODEL_VIEW_DIR)/$(TOP)_ff.lib
+MODEL_LIB_shift_SS ?= $(MODEL_VIEW_DIR)/$(TOP)_shift_ss.lib
+MODEL_LIB_shift_FF ?= $(MODEL_VIEW_DIR)/$(TOP)_shift_ff.lib
+MODEL_LIBERTY_ARGS = --liberty func_SS=$(MODEL_LIB_func_SS) --liberty func_FF=$(MODEL_LIB_func_FF) \
+  --liberty shift_SS=$(MODEL_LIB_shift_SS) --liberty shift_FF=$(MODEL_LIB_shift_FF)
+MODEL_BLOCK_LIBS_SS = $(SLOW_LIB_FILES)
+MODEL_BLOCK_LIBS_FF = $(FAST_LIB_FILES)
+MODEL_INPUTS = $(CHECK_FINAL_DEF) $(BUILD)/$(TOP)/final/final.spef $(MODEL_LIB_func_SS) $(MODEL_LIB_func_FF) \
+  $(MODEL_LIB_shift_SS) $(MODEL_LIB_shift_FF)
+
+# $(1) mode, $(2) corner
+define model_sessions
+	$(call timed,$(MODEL_CHECK_DIR)/block_$(1)_$(2),MODEL_SIDE=block MODEL_MODE=$(1) MODEL_CORNER=$(2) \
+	  INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(BUILD)/$(TOP)/final/final.spef LIB_FILES="$(MODEL_BLOCK_LIBS_$(2))" \
+	  SDC_FILE=constraints/$(TOP)_$(1).sdc RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
+	  $(PNR) tests/checks/model_timing.tcl)
+	$(call timed,$(MODEL_CHECK_DIR)/model_$(1)_$(2),MODEL_SIDE=model MODEL_MODE=$(1) MODEL_CORNER=$(2) \
+	  LIB_FILES="$(MODEL_LIB_$(1)_$(2)) $(LIBERTY_DIR)/INVBUF_LVT_$(2).lib $(MACRO_LIB)" \
+	  HARNESS_NETLIST=$(MODEL_CHECK_DIR)/harness.v HARNESS_TOP=$(TOP)_harness \
+	  REFERENCE_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt SDC_FILE=constraints/$(TOP)_$(1).sdc \
+	  RESULT_FILE=$(MODEL_CHECK_DIR)/model/$(1)_$(2).txt $(PNR) tests/checks/model_timing.tcl)
+endef
+
+.PHONY: check-models check-models-selftest
+
+check-models: $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+	@for file in $(MODEL_INPUTS); do \
+	  if [ ! -f $$file ]; then echo "check-models: FAIL, no $$file"; exit 2; fi; done
+	@rm -rf $(MODEL_CHECK_DIR)
+	@mkdir -p $(MODEL_CHECK_DIR)/block $(MODEL_CHECK_DIR)/model
+	@$(PYTHON) tests/checks/model_check.py harness --liberty $(MODEL_LIB_func_SS) --top $(TOP)_harness \
+	  --out $(MODEL_CHECK_DIR)/harness.v
+	$(call model_sessions,func,SS)
+	$(call model_sessions,func,FF)
+	$(call model_sessions,shift,SS)
+	$(call model_sessions,shift,FF)
+	@$(PYTHON) tests/checks/model_check.py compare --block $(MODEL_CHECK_DIR)/block --model $(MODEL_CHECK_DIR)/model \
+	  --tolerance $(MODEL_TOLERANCE_PS) --table $(MODEL_CHECK_DIR)/comparison.txt $(MODEL_LIBERTY_ARGS)
+
+# Each edited model must fail on the group that was moved, and on nothing that passed before. The check
+# must also fail when a model is missing or a result line can't be read.
+MODEL_SKEWED := west_inputs:setup:func:SS scan_in:hold:shift:FF
+
+check-models-selftest: $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+	@rm -rf $(MODEL_SELFTEST_DIR)
+	@mkdir -p $(MODEL_SELFTEST_DIR)
+	@$(MAKE) --no-print-directory check-models MODEL_CHECK_DIR=$(MODEL_SELFTEST_DIR)/clean > $(MODEL_SELFTEST_DIR)/clean.log 2>&1; \
+	grep -q ' comparisons ' $(MODEL_SELFTEST_DIR)/clean.log || { tail -n 20 $(MODEL_SELFTEST_DIR)/clean.log; \
+	  echo "FAIL: the check did not compare the unchanged models"; exit 1; }
+	@for case in $(MODEL_SKEWED); do \
+	  set -- $$(echo $$case | tr : ' '); group=$$1; check=$$2; mode=$$3; corner=$$4; \
+	  work=$(MODEL_SELFTEST_DIR)/$${group}_$$check; \
+	  case $$mode.$$corner in func.SS) model=$(MODEL_LIB_func_SS) ;; func.FF) model=$(MODEL_LIB_func_FF) ;; \
+	    shift.SS) model=$(MODEL_LIB_shift_SS) ;; *) model=$(MODEL_LIB_shift_FF) ;; esac; \
+	  $(PYTHON) tests/checks/model_check.py skew --liberty $$model --group $$group --check $$check --ps 30 \
+	    --out $$work.lib || exit 1; \
+	  if $(MAKE) --no-print-directory check-models MODEL_CHECK_DIR=$$work MODEL_LIB_$${mode}_$$corner=$$work.lib \
+	    > $$work.log 2>&1; then echo "FAIL: the check passed a model with $$group $$check moved by 30 ps"; exit 1; fi; \
+	  grep 'differs by' $(MODEL_SELFTEST_DIR)/clean.log | sort > $$work.before; \
+	  grep 'differs by' $$work.log | sort > $$work.after; \
+	  comm -13 $$work.before $$work.after > $$work.new; \
+	  if ! grep -q "^FAIL: $$mode $$group $$corner $$check " $$work.new || grep -v " $$group " $$work.new; then \
+	    cat $$work.new; echo "FAIL: the model with $$group $$check moved does not fail on that group alone"; exit 1; fi; \
+	  echo "pass: $$(cat $$work.new)"; \
+	done
+	@if $(MAKE) --no-print-directory check-models MODEL_CHECK_DIR=$(MODEL_SELFTEST_DIR)/missing \
+	  MODEL_LIB_func_FF=$(MODEL_SELFTEST_DIR)/missing.lib > $(MODEL_SELFTEST_DIR)/missing.log 2>&1; then \
+	  echo "FAIL: the check passed without the FF model"; exit 1; fi
+	@echo "pass: a missing model fails, $$(grep 'check-models: FAIL' $(MODEL_SELFTEST_DIR)/missing.log)"
+	@cp -r $(MODEL_SELFTEST_DIR)/clean $(MODEL_SELFTEST_DIR)/unparsed
+	@echo "slack func SS west_inputs setup" >> $(MODEL_SELFTEST_DIR)/unparsed/model/func_SS.txt
+	@if $(PYTHON) tests/checks/model_check.py compare --block $(MODEL_SELFTEST_DIR)/unparsed/block \
+	  --model $(MODEL_SELFTEST_DIR)/unparsed/model --tolerance $(MODEL_TOLERANCE_PS) \
+	  --table $(MODEL_SELFTEST_DIR)/unparsed/comparison.txt $(MODEL_LIBERTY_ARGS) > $(MODEL_SELFTEST_DIR)/unparsed.log 2>&1; then \
+	  echo "FAIL: the check passed a result with a cut line"; exit 1; fi
+	@echo "pass: a cut result line fails, $$(grep 'FAIL' $(MODEL_SELFTEST_DIR)/unparsed.log)"

@@ -14,15 +14,32 @@ HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
 .PHONY: handoff
 
 # VIEW CONSTRAINTS
-# The timing views take a copy of the functional constraints without set_driving_cell. The model would
+# The timing views take a copy of the constraints of each mode without set_driving_cell. The model would
 # otherwise count the clock port's driving cell into every arc, and the top would read hold at the block
-# as better than it is. The copies keep their names, so that the functional file finds the common one.
+# as better than it is. The copies keep their names, so that each mode's file finds the common one.
 $(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@for file in constraints/$(TOP)_*.sdc; do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
 	@if grep -q set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc; then echo "set_driving_cell left in the view constraints"; exit 1; fi
 	@touch $@
+
+# TIMING MODEL OF ONE MODE AND CORNER
+# The functional constraints hold scan_in at 0 and give it no budget, so the functional model has no arc
+# on it. The shift mode therefore gets models of its own. Their extracted wires equal the functional ones
+# and stay in the work folder.
+define handoff_model
+	$(call timed,$(HANDOFF_WORK)/$(1)_$(2),INPUT_DEF=$(HANDOFF_DEF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	  LIB_FILES="$(3)" SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc HANDOFF_SPEF=$(4) \
+	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
+	  $(PNR) flow/handoff.tcl)
+endef
+
+# VIEW HEADERS
+# The layout tool heads each file with its name, version and source sum. The committed views take the
+# make rule's line in its place, so that they name no tool and change with the layout alone, not with an
+# update of the tool.
+HANDOFF_NOTE := Written by make handoff (tools/handoff.mk)
 
 # VIEWS
 handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
@@ -31,14 +48,10 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	  echo "handoff: not one FF library for each group and flavour"; exit 1; fi
 	@echo "hand-off views from $(HANDOFF_DEF) (clock tree $(HANDOFF_CLOCK_TREE))"
 	@rm -f $(HANDOFF_DIR)/$(TOP)*
-	$(call timed,$(HANDOFF_WORK)/ss,INPUT_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=SS LIB_FILES="$(SLOW_LIB_FILES)" \
-	  SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_func.sdc \
-	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
-	  $(PNR) flow/handoff.tcl)
-	$(call timed,$(HANDOFF_WORK)/ff,INPUT_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=FF LIB_FILES="$(HANDOFF_FAST_LIBS)" \
-	  SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_func.sdc \
-	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
-	  $(PNR) flow/handoff.tcl)
+	$(call handoff_model,func,SS,$(SLOW_LIB_FILES),$(HANDOFF_DIR)/$(TOP)_ss.spef)
+	$(call handoff_model,func,FF,$(HANDOFF_FAST_LIBS),$(HANDOFF_DIR)/$(TOP)_ff.spef)
+	$(call handoff_model,shift,SS,$(SLOW_LIB_FILES),$(HANDOFF_WORK)/shift_SS/parasitics.spef)
+	$(call handoff_model,shift,FF,$(HANDOFF_FAST_LIBS),$(HANDOFF_WORK)/shift_FF/parasitics.spef)
 	$(call timed,$(HANDOFF_WORK)/abstract,INPUT_DEF=$(HANDOFF_DEF) RESULTS_DIR=$(HANDOFF_DIR) \
 	  $(PNR) flow/handoff_abstract.tcl)
 	$(call timed,$(HANDOFF_WORK)/sdc_func,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
@@ -51,6 +64,11 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	@$(PYTHON) tests/checks/scan_shift.py table --netlist $(HANDOFF_DIR)/$(TOP).v \
 	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chains $(SCAN_CHAIN_REPORT)) --liberty $(SCAN_CELL_LIBS) \
 	  --out $(HANDOFF_DIR)/$(TOP)_scan_chains.csv
+	@for view in $(VIEWS); do \
+	  case $$view in *.lib) note='/* $(HANDOFF_NOTE) */' ;; *) note='# $(HANDOFF_NOTE)' ;; esac; \
+	  sed -i -e "1i $$note" -e '1{/generated-by: /d}' $(HANDOFF_DIR)/$$view; \
+	  if ! head -n 1 $(HANDOFF_DIR)/$$view | grep -qF '$(HANDOFF_NOTE)'; then echo "handoff: no header in $$view"; exit 1; fi; \
+	done
 	@if [ "$(HANDOFF_DEF)" = "$(HANDOFF_FINAL_DEF)" ]; then \
 	  if [ ! -f $(BUILD)/$(TOP)/final/final.gds ]; then echo "handoff: no GDS beside the final layout"; exit 1; fi; \
 	  cp $(BUILD)/$(TOP)/final/final.gds $(HANDOFF_DIR)/$(TOP).gds; fi
