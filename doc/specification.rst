@@ -269,6 +269,15 @@ The SRAMs' clock pins leave the net while the tree is built, because the tree bu
 
 The tree is timed with the SDC read again after it is built, so that the port budgets count from the mean clock arrival at the port registers. On the first routed layout the skew at SS was 42 ps, the latency 273 ps and the slew at the registers 25 ps at TT (r03).
 
+Hold
+----
+
+Hold is repaired at three stages, each padding only the endpoints under its own margin: 5 ps after the clock tree, 15 ps on the global routes and 8 ps on the routed layout. The margins follow what each later stage was seen to take from the worst endpoint (r06). Between the tree and the global routes the worst hold slack at FF fell by 13 to 17 ps, because the clock leaves are wired on M2 and M3 rather than the M5 of the estimate, and the gated branches move against the free ones. The tree's margin is therefore kept small, since its wire estimate is the least accurate and the next stage repairs again. Between the global routes and the extracted routed layout the worst slack fell by up to 16 ps, and the margin of 15 ps on the global routes leaves the repair after routing a few hundred endpoints. That repair aims at the final margin plus 2 ps for the nets that it routes again. It times the wires as extracted from the routed DEF, which the sign-off reads, adds its buffers among the locked cells, and routes the changed nets again.
+
+After routing, hold at FF keeps a margin of 6 ps, and the final timing stage fails below it. The block will be timed flat inside the MSM core, where hold inside a block has been seen to read 4 to 6 ps worse than the block alone.
+
+The plan budgeted 3,000 to 4,000 hold buffers, mostly for the macros' inputs. The measured causes are different. The west stream registers are clocked about 25 ps (FF) and 40 ps (SS) after the mean arrival from which the input budget of 0 ps counts, so each ``in_data`` bit needs about two delay cells. The macro inputs need few, because each macro's clock buffer is tapped where their hold is met. The SRAM read registers feed the output stage registers across two branches of the tree. With the chains stitched by leaf, r06 has 1,328 hold buffers: 525 on input ports, 340 on scan links, 306 on output stage registers, 88 on macro inputs and 69 elsewhere.
+
 Resets and crossings
 --------------------
 
@@ -310,6 +319,8 @@ Test
 
 The flip-flops are swapped for scan flip-flops (``SDFH``) before the floorplan, so the outline and the fixed register sites are sized with them (review row R7). The chains are stitched by location after the first global placement: eight ``clk_core`` chains of equal length and one ``clk_fab`` chain, so no chain crosses a clock domain, and no chain ends on the first stage of a synchronizer. ASAP7's scan flip-flops have only QN, so each chain inverts at every stage, and the scan shift simulation accounts for that. ``scan_en`` has its own buffer tree. In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unused until the stitching.
 
+Once the clock tree is built, the chains are stitched again by clock leaf. Each chain keeps its ports, its clock and its band of the die from north to south, takes whole leaves in serpentine order, and runs through each leaf in serpentine order. A link between two flip-flops of one leaf sees only a few picoseconds of skew, so a QN to SI link of 30 ps at FF meets hold by itself, while a link between leaves can see the whole skew of the tree. Stitched by location alone, 2,996 of 10,161 links crossed leaves and took 2,735 hold buffers (r05). Stitched by leaf, 373 links cross leaves (r06).
+
 Timing
 ------
 
@@ -345,7 +356,9 @@ The decomposition loop at w = 8, from rough slow-corner figures: clock to Q 45 p
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, because the MSM core stacks its blocks from west to east, and is sized for 53% starting utilization: the scan netlist's standard-cell area plus the five macros (5 × 33.25 × 46.8 = 7,781 um²) over the core area. The cell budget includes the hold buffers on the macros' 2,600 or so input pins (50 ps at FF).
+The outline is a rectangle 1.5 times as tall as it is wide, because the MSM core stacks its blocks from west to east, and is sized for 53% starting utilization: the scan netlist's standard-cell area plus the five macros (5 × 33.25 × 46.8 = 7,781 um²) over the core area. With the scan netlist of the frozen RTL (7,421.5 um²), the core must be 28,680 um². The core is the die less 1.08 um (four rows) on each side, a whole number of double sites wide and of rows tall, with the die's height 1.5 times its width, which gives a core of 137.916 × 207.900 um (770 rows, 28,672.7 um², 53.02%) in a die of 140.076 × 210.114 um.
+
+The outline was frozen with the RTL, and the settings give it as die and core coordinates (``DIE_AREA``, ``CORE_AREA``), so that neither a later synthesis nor an ECO can move it. The floorplan check reports the starting utilization of the netlist inside that outline and fails when it is more than 0.5 point off 53%. Half a point is 143 um² of cells, about 2% of the scan netlist. A synthesis run with other settings moves the cell area by less than that, while a netlist that needs more changes the die cost that the outline was chosen for, and its outline should be derived again.
 
 With R core rows, slice i is rows ⌊i·R/256⌋ to ⌊(i+1)·R/256⌋ − 1, counted from the north (review row R8). Bit i of ``in_data``, ``out_data`` and ``out_digits``, of both multipliers' operand and accumulator registers and of both stream registers sits in slice i, and bits 256 and above sit in slice 255 (review row R9). A Python script on OpenDB places these registers on fixed sites, the pin placer puts each data pin at its slice's centre, and the slice check uses the same formula.
 
@@ -356,7 +369,7 @@ Signals route on M1 to M7. Pins are on M4 or M6 on the east and west edges and o
 Flow
 ----
 
-The flow is a sequence of make stages, each saving its database: synthesis, scan swap, floorplan (die, macros, pins, slices), power grid, placement with scan stitching, clock tree, routing, ECO, and the GDS and hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The placed and routed layouts pass between the place-and-route tool and OpenROAD as DEF. CI runs the flow through global placement. The tools that run each step are listed in ``tools/README.rst``.
+The flow is a sequence of make stages, each saving its database: synthesis, scan swap, floorplan (die, macros, pins, slices), power grid, placement with scan stitching, clock tree with the chains stitched again by leaf, global routing, detailed routing, hold repair on the routed layout with fill, and the GDS and hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC). The placed and routed layouts pass between the place-and-route tool and OpenROAD as DEF. CI runs the flow through global placement. The tools that run each step are listed in ``tools/README.rst``.
 
 The design is one flat level, so flat timing is the sign-off timing itself, and no separate flat run is needed.
 
