@@ -272,11 +272,11 @@ The tree is timed with the SDC read again after it is built, so that the port bu
 Hold
 ----
 
-Hold is repaired at three stages, each padding only the endpoints under its own margin: 5 ps after the clock tree, 15 ps on the global routes and 8 ps on the routed layout. The margins follow what each later stage was seen to take from the worst endpoint (r06). Between the tree and the global routes the worst hold slack at FF fell by 13 to 17 ps, because the clock leaves are wired on M2 and M3 rather than the M5 of the estimate, and the gated branches move against the free ones. The tree's margin is therefore kept small, since its wire estimate is the least accurate and the next stage repairs again. Between the global routes and the extracted routed layout the worst slack fell by up to 16 ps, and the margin of 15 ps on the global routes leaves the repair after routing a few hundred endpoints. That repair aims at the final margin plus 2 ps for the nets that it routes again. It times the wires as extracted from the routed DEF, which the sign-off reads, adds its buffers among the locked cells, and routes the changed nets again.
+Hold is repaired at three stages, each padding only the endpoints under its own margin: 5 ps after the clock tree, 15 ps on the global routes and 8 ps on the routed layout. The margins follow what each later stage was seen to take from the worst endpoint (r06). Between the tree and the global routes the worst hold slack at FF fell by 14 to 17 ps, because the clock leaves are wired on M2 and M3 rather than the M5 of the estimate, and the gated branches move against the free ones. The tree's margin is therefore kept small, since its wire estimate is the least accurate and the next stage repairs again. Between the global routes and the extracted routed layout the worst slack fell by up to 17 ps, and the margin of 15 ps on the global routes leaves the repair after routing a few hundred endpoints. That repair aims at the final margin plus 2 ps for the nets that it routes again. It times the wires as extracted from the routed DEF, which the sign-off reads, adds its buffers among the locked cells, and routes the changed nets again.
 
 After routing, hold at FF keeps a margin of 6 ps, and the final timing stage fails below it. The block will be timed flat inside the MSM core, where hold inside a block has been seen to read 4 to 6 ps worse than the block alone.
 
-The plan budgeted 3,000 to 4,000 hold buffers, mostly for the macros' inputs. The measured causes are different. The west stream registers are clocked about 25 ps (FF) and 40 ps (SS) after the mean arrival from which the input budget of 0 ps counts, so each ``in_data`` bit needs about two delay cells. The macro inputs need few, because each macro's clock buffer is tapped where their hold is met. The SRAM read registers feed the output stage registers across two branches of the tree. With the chains stitched by leaf, r06 has 1,328 hold buffers: 525 on input ports, 340 on scan links, 306 on output stage registers, 88 on macro inputs and 69 elsewhere.
+The plan budgeted 3,000 to 4,000 hold buffers, mostly for the macros' inputs. The measured causes are different. The west stream registers are clocked about 25 ps (FF) and 40 ps (SS) after the mean arrival from which the input budget of 0 ps counts, so each ``in_data`` bit needs about two delay cells. The macro inputs need few, because each macro's clock buffer is tapped where their hold is met. The SRAM read registers feed the output stage registers across two branches of the tree. With the chains stitched by leaf, r06 has 1,293 hold buffers: 529 on input ports, 326 on scan links, 302 on output stage registers, 69 on macro inputs and 67 elsewhere.
 
 Resets and crossings
 --------------------

@@ -271,18 +271,21 @@ proc scan::head_net {index} {
   error "scan: no head net for chain $index"
 }
 
-# The pin that carries the last flop's QN towards scan_out index: a port buffer's input or the port.
+# The pin that carries the last flop's QN towards scan_out index. The walk goes back through buffers
+# only while each drives nothing but the way to the port, since repair may have put a buffer between
+# the flop and the port that also drives the flop's functional loads.
 proc scan::tail_pin {index} {
   set pin [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$pin getNet]
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
     }
     if {$driver eq ""} { error "scan: scan_out\[$index\] has no driver" }
     set inst [$driver getInst]
-    if {![scan::pass_cell $inst]} { return $pin }
+    if {![scan::pass_cell $inst] || $loads > 1} { return $pin }
     set pin [$inst findITerm A]
   }
   error "scan: no tail pin for chain $index"

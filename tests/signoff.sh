@@ -16,6 +16,7 @@ step xcheck make xcheck
 # LAYOUT TO GDS AND HAND-OFF
 step layout make layout
 step handoff make handoff
+step equiv-final make equiv-final
 
 # TIMING MODELS AGAINST THE BLOCK
 step check-models make check-models
