@@ -44,7 +44,7 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_FILE_LIST) $(SYNTH_SDC_FILES) tools/s
 # eqcheck proves EQ_NETLIST against the RTL. For a netlist with scan, give EQ_CONSTANTS=scan_en=0 and
 # EQ_REMOVE_PORTS=scan_out, which leave the chains out of both designs.
 
-EQ_DIR          := $(BUILD)/$(TOP)/eqcheck
+EQ_DIR          ?= $(BUILD)/$(TOP)/eqcheck
 EQ_NETLIST      ?= $(SYNTH_DIR)/synth.v
 EQ_HINTS        ?= $(SYNTH_DIR)/stages
 EQ_CONSTANTS    ?=
@@ -75,8 +75,14 @@ eqcheck-synth: $(EQ_NETLIST) $(RTL_FILES) $(SYNTH_LIBS) tools/eqcheck/job.py
 
 # EQUIVALENCE TARGETS BY STAGE
 # The placed netlist has its chains stitched, so scan_en is held at 0 and scan_out leaves both designs.
-.PHONY: equiv-synth equiv-placed
+.PHONY: equiv-synth equiv-placed equiv-final
 equiv-synth: eqcheck-synth
 
 equiv-placed: $(BUILD)/$(TOP)/place/placed.def
 	$(MAKE) eqcheck-synth EQ_NETLIST=$(BUILD)/$(TOP)/place/placed.v EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS=scan_out EQ_HINTS=
+
+# The final netlist is proved against the RTL too, since the clock-tree stage stitches the chains again
+# and every later stage edits the netlist.
+equiv-final: $(BUILD)/$(TOP)/final/final.def
+	$(MAKE) eqcheck-synth EQ_NETLIST=$(BUILD)/$(TOP)/final/final.v EQ_CONSTANTS=scan_en=0 EQ_REMOVE_PORTS=scan_out \
+	  EQ_HINTS= EQ_DIR=$(BUILD)/$(TOP)/eqcheck_final
