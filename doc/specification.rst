@@ -276,7 +276,7 @@ Hold is repaired at three stages, each padding only the endpoints under its own 
 
 After routing, hold at FF keeps a margin of 6 ps, and the final timing stage fails below it. The block will be timed flat inside the MSM core, where hold inside a block has been seen to read 4 to 6 ps worse than the block alone.
 
-The plan budgeted 3,000 to 4,000 hold buffers, mostly for the macros' inputs. The measured causes are different. The west stream registers are clocked about 25 ps (FF) and 40 ps (SS) after the mean arrival from which the input budget of 0 ps counts, so each ``in_data`` bit needs about two delay cells. The macro inputs need few, because each macro's clock buffer is tapped where their hold is met. The SRAM read registers feed the output stage registers across two branches of the tree. With the chains stitched by leaf, r06 has 1,293 hold buffers: 529 on input ports, 326 on scan links, 302 on output stage registers, 69 on macro inputs and 67 elsewhere.
+The plan budgeted 3,000 to 4,000 hold buffers, mostly for the macros' inputs. The measured causes are different. The west stream registers are clocked about 25 ps (FF) and 40 ps (SS) after the mean arrival from which the input budget of 0 ps counts, so each ``in_data`` bit needs about two delay cells. The macro inputs need few, because each macro's clock buffer is tapped where their hold is met. The SRAM read registers feed the output stage registers across two branches of the tree. With the chains stitched by leaf, r06 has 1,264 hold buffers: 529 on input ports, 325 on scan links, 309 on output stage registers, 30 on macro inputs and 71 elsewhere.
 
 Resets and crossings
 --------------------

@@ -10,6 +10,9 @@ define_scenes
 # PARASITICS
 # The port budgets follow the mean clock arrival, so the constraints are read once the extracted wires
 # are in place.
+# The cut layers take the platform's via resistances before extraction, as the sign-off's extraction
+# does; without them hold at FF read 0.7 ps better than with them.
+source $::env(SET_RC_TCL)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/final.spef
 read_spef $final/final.spef

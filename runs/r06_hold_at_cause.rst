@@ -21,8 +21,8 @@ Each hold buffer of the r05 layout was followed to the endpoint that it feeds, a
      - 2,771
      - 33
      - 283
-     - 10
-     - 326
+     - 9
+     - 325
    * - input ports (``in_data``)
      - 774
      - 515
@@ -33,14 +33,14 @@ Each hold buffer of the r05 layout was followed to the endpoint that it feeds, a
      - 238
      - 24
      - 63
-     - 215
-     - 302
+     - 222
+     - 309
    * - SRAM inputs
      - 130
      - 0
      - 16
-     - 53
-     - 69
+     - 14
+     - 30
    * - SRAM wrapper registers
      - 127
      - 0
@@ -51,20 +51,20 @@ Each hold buffer of the r05 layout was followed to the endpoint that it feeds, a
      - 67
      - 4
      - 26
-     - 10
-     - 40
+     - 12
+     - 42
    * - other registers
      - 163
      - 1
      - 3
-     - 3
-     - 7
+     - 5
+     - 9
    * - all
      - 4,270
      - 577
      - 425
-     - 291
-     - 1,293
+     - 262
+     - 1,264
 
 The stage columns count the buffers that each stage added, by the group of their load at that stage.
 
@@ -73,13 +73,13 @@ Every endpoint under a margin in the functional mode was under it in the shift m
 Causes and fixes
 ----------------
 
-*Scan links.* The chains were stitched by location before the tree existed. In r05, 2,996 of the 10,161 links joined flip-flops on different clock leaves, and those links took 2,735 buffers, against 174 on the 7,086 links inside one leaf. A QN to SI link takes about 30 ps at FF, which meets hold by itself under one leaf, since the reconvergence credit removes the common tree, but not across leaves that are 20 to 40 ps apart. The chains are now stitched again right after the tree: each keeps its ports, its clock and its band of the die, takes whole leaves in serpentine order and runs through each leaf in serpentine order. 9,788 of 10,161 links now share a leaf, and the scan links take 326 buffers.
+*Scan links.* The chains were stitched by location before the tree existed. In r05, 2,996 of the 10,161 links joined flip-flops on different clock leaves, and those links took 2,735 buffers, against 174 on the 7,086 links inside one leaf. A QN to SI link takes about 30 ps at FF, which meets hold by itself under one leaf, since the reconvergence credit removes the common tree, but not across leaves that are 20 to 40 ps apart. The chains are now stitched again right after the tree: each keeps its ports, its clock and its band of the die, takes whole leaves in serpentine order and runs through each leaf in serpentine order. 9,788 of 10,161 links now share a leaf, and the scan links take 325 buffers.
 
 *One margin everywhere.* The repair also padded endpoints that already met the margin: after routing it found 4 endpoints under 8 ps and still added 1,074 buffers. Every stage now pads only the endpoints under its margin, and the margins are set from what the next stage was seen to take from the worst endpoint: 5 ps at the tree (the worst slack fell 14 to 17 ps onto the global routes, which repair again), 15 ps on the global routes (the worst fell up to 17 ps onto the routed and extracted layout), and 8 ps after routing (the final 6 ps plus 2 ps for the nets that the repair routes again).
 
-*Nothing after routing.* A new stage after detailed routing times the routed layout, repairs hold among the locked cells, destroys the wires of every net whose pins changed, routes them again incrementally, and then fills. In r06 it padded 575 endpoints with 291 buffers, routed 582 nets again in 13 s, and left no router violation. The final timing stage now fails when hold at FF is under 6 ps.
+*Nothing after routing.* A new stage after detailed routing times the routed layout, repairs hold among the locked cells, destroys the wires of every net whose pins changed, routes them again incrementally, and then fills. In r06 it padded 510 endpoints with 262 buffers, routed 524 nets again in 12 s, and left no router violation. The final timing stage now fails when hold at FF is under 6 ps.
 
-*Two extractions.* The first trial of that stage extracted the router's database in its own session and found every endpoint above 7.5 ps, while the final timing stage, which extracts the DEF as the sign-off does, found 5.2 ps on an SRAM input. The database's extraction gave the clock nets about a fifth less resistance (4.14 kOhm against 4.92 kOhm on ``clknet_2_2_0_clk_core``) at the same capacitance. The stage now reads the extraction of the routed DEF, made in a session of its own.
+*Two extractions.* The first trial of that stage extracted the router's database in its own session and found every endpoint above 7.5 ps, while the final timing stage, which extracts the DEF as the sign-off does, found 5.2 ps on an SRAM input. The database's extraction gave the clock nets about a fifth less resistance (4.14 kOhm against 4.92 kOhm on ``clknet_2_2_0_clk_core``) at the same capacitance. The stage now reads the extraction of the routed DEF, made in a session of its own. The sign-off's extraction also gives the cut layers the platform's via resistances, which ours lacked: with them, hold at FF on the same layout read 7.4 ps instead of 8.1 ps, and the sign-off read 6.2 ps. Both of our extractions now set them first.
 
 *Input ports.* The west stream registers are clocked late against the mean, so each ``in_data`` bit needs about two delay cells. Clocking them earlier would move the same need onto their 256-bit paths into the SRAM wrappers. They stay as they are, and the specification states the cause.
 
@@ -100,7 +100,7 @@ The restitching looked for the pin that carries each chain's last QN to its ``sc
 Results
 -------
 
-The figures are those of the flow at the commit that repaired the restitching. The sign-off figures are in the record of the next run.
+The figures are those of the flow at the commit that set the via resistances. The sign-off figures are in the record of the next run.
 
 .. list-table::
    :header-rows: 1
@@ -110,18 +110,18 @@ The figures are those of the flow at the commit that repaired the restitching. T
      - r06
    * - hold buffers
      - 4,270
-     - 1,293
+     - 1,264
    * - placed cells (without taps and fillers)
      - 52,399
-     - 49,620
+     - 49,591
    * - setup slack, func at SS, final timing stage
      - +76.3 ps
-     - +71.6 ps
+     - +75.1 ps
    * - hold slack at FF, final timing stage
      - +2.6 ps
      - +8.1 ps
    * - hold slack at SS, final timing stage
      - +15.7 ps
-     - +19.7 ps
+     - +19.1 ps
 
-Unchecked here: the first sign-off run was stopped after the failures above, so its DRC, timing and power figures were not read.
+Unchecked here: the first sign-off run was stopped after the failures above, so its DRC, timing and power figures were not read. A second whole run, of the repaired restitching before the via resistances were set (commit 64d0d91), passed with 29 checks; it read +84.7 ps of setup and +6.2 ps of hold at FF, and its layout was then replaced by the one above.
