@@ -1,22 +1,62 @@
 Kalix-MFE integration notes
 ===========================
 
-These notes are for the MSM core that instantiates Kalix-MFE eight times. The port behaviour is in the interface document (Kalix-MFE interface), and the physical plan in the specification (Kalix-MFE specification, section Floorplan).
+These notes are for the MSM core that instantiates Kalix-MFE eight times. The port behaviour is in the interface document (Kalix-MFE interface), and the physical plan in the specification (Kalix-MFE specification, section Floorplan). Figures below come from run r07, the whole sign-off of the layout, unless another run is named.
 
 Placement in the MSM core
 -------------------------
 
-The macro is taller than it is wide (height = 1.5 × width) and is meant to stand in a west-to-east row of the core's blocks. The loader abuts its west edge, where ``in_data`` runs in bit order from bit 0 at the north to bit 255 at the south, with ``in_valid`` and ``in_ready`` between bits 127 and 128. The bucket engine abuts its east edge, where ``out_data`` and ``out_digits`` run in the same order, bit i of both in slice i, with ``out_valid`` and ``out_ready`` between bits 127 and 128. The AHB-Lite pins are on the north edge, and the clocks, resets and scan pins on the south edge. The hand-off includes the pin order as a table.
+The macro is 140.076 um wide and 210.114 um tall, and is meant to stand in a west-to-east row of the core's blocks. The loader abuts its west edge, where ``in_data`` runs in bit order from bit 0 at the north to bit 255 at the south, with ``in_valid`` and ``in_ready`` between bits 127 and 128. The bucket engine abuts its east edge, where ``out_data`` and ``out_digits`` run in the same order, bit i of both in slice i, with ``out_valid`` and ``out_ready`` between bits 127 and 128. The AHB-Lite pins are on the north edge, and the clocks, resets and scan pins on the south edge. Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges.
 
-Signals use M1 to M7 inside the macro. The supply pins are on M9, fed by the core's M9 straps, and M8 and M9 carry the block's own grid. The LEF abstract blocks M1 to M8 over the whole block, so the core routes nothing across it below M9.
+Abstract and blockages
+----------------------
+
+The LEF abstract (``views/kalix_mfe.lef``) has the outline, 690 signal pins, and the supply pins ``VDD`` and ``VSS`` as vertical M9 straps 1.6 um wide at a 7.2 um pitch over the full height of the core. It blocks M1 to M8 over the whole block, so the core routes nothing across the macro below M9, and its own M9 straps can cross it between the block's straps.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M8 straps running east to west and M9 straps running north to south. The core connects its M9 grid to the block's M9 straps, or lands its own straps on them. The block takes 57.6 mW at 1.125 GHz on the sustained workload, of which 35.8 mW are the five macros at 4 mW each plus their Liberty power, so the figure is an estimate.
+
+The specification allows 3% of static drop on each rail for the whole chip. The block's own drop, fed evenly at every M9 strap, is 0.73% on VDD (5.1 mV) and 0.64% on VSS. The drops of the levels add, so the core's grid must keep its drop up to the block's M9 straps within 3% less the block's share, 2.2% on each rail.
+
+Timing models
+-------------
+
+The views hold a timing model of each mode at each corner: ``kalix_mfe_ss.lib`` and ``kalix_mfe_ff.lib`` for functional use, and ``kalix_mfe_shift_ss.lib`` and ``kalix_mfe_shift_ff.lib`` for scan shift. SS is 0.63 V and 100 C, and FF is the kit's fast corner. Each was written on the final layout with its extracted wires, in a session with only its own corner loaded, from the mode's constraints without ``set_driving_cell``. Their arcs carry the block's clock insertion. The clock pins' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the insertion itself: about 224 to 287 ps on ``clk_core`` and 146 to 153 ps on ``clk_fab`` at SS, and 137 to 178 ps and 94 to 100 ps at FF, for the sharpest clock edge.
+
+The port budgets of the specification count from the mean clock arrival at the block's own registers, not from the clock pin. The hand-off constraints (``kalix_mfe_func.sdc``, ``kalix_mfe_shift.sdc``) name the register nearest that mean as the reference of every port delay. Its arrival is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, early and late
+     - FF, early and late
+   * - ``clk_core``
+     - 250.8 and 287.0 ps
+     - 150.3 and 172.7 ps
+   * - ``clk_fab``
+     - 146.3 and 167.9 ps
+     - 93.7 and 107.3 ps
+
+To time the block from its model, the core adds this arrival to the time at which its tree reaches the block's clock pin, and applies the budgets of the specification from there: the loader's data must reach ``in_data`` within 400 ps of that point, and ``out_data`` is valid 355 ps before the next one. The path from ``rst_core_n`` to the ``clk_fab`` synchronizer is asynchronous and is bounded by one ``clk_core`` period without clock latency. The model's setup arc on that path includes the ``clk_fab`` insertion, so the core must take the model's ``clk_fab`` insertion off that path's slack where it bounds it.
+
+``make check-models`` times the block on its final layout and each model in a harness with the same budgets, drivers (``BUFx4_ASAP7_75t_L``) and loads (10 fF), one mode and one corner a session, and compares the worst slack of each interface group. In r07 the 42 comparisons agreed within 7.5 ps, against a tolerance of 10 ps, and the table is in ``build/kalix_mfe/checks/models/comparison.txt``. The models leave out:
+
+- the credit for the clock tree that a port register shares with the reference register, up to 15 ps on ``in_ready`` and the AHB-Lite outputs, so the models are pessimistic there,
+- the macros' timing, which rests on the SRAM's single Liberty view with a 10% derate each way; no boundary path goes through a macro,
+- crosstalk, which no run of this project analysed.
+
+Hold inside a block has been seen to read 4 to 6 ps worse when timed flat at the top than alone, so the block keeps 6 ps of hold at FF after routing (specification, section Hold). The core should still time the block flat with its netlist and SPEF before tape-out.
 
 Clocks and resets
 -----------------
 
-- ``clk_core`` is 1.125 GHz and ``clk_fab`` 400 MHz, asynchronous. The port budgets (400 ps outside on the west stream and ``rst_core_n``, 355 ps on the east stream, 1.25 ns on AHB-Lite and ``rst_fab_n``) count from the mean clock arrival at the block's port registers, which the hand-off Liberty gives.
+- ``clk_core`` is 1.125 GHz and ``clk_fab`` 400 MHz, asynchronous. Setup is signed off at SS with 27 ps of uncertainty on ``clk_core`` and 75 ps on ``clk_fab``, and hold at SS and FF with 8 ps.
 - ``rst_core_n`` must be shared with the loader, because the west stream has no first-beat marker and the block restarts its beat count at k after every core reset. A loader that is reset alone misframes every later pair.
 - ``rst_fab_n`` is the HRESETn of the whole AHB-Lite segment. The master must be reset with it and hold ``ahb_htrans`` at IDLE while it is low.
-- The least lengths are 16 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_fab`` cycles for ``rst_fab_n``. Both are sampled at the rising edge of their own clock.
+- The least lengths are 16 ``clk_core`` cycles (14.2 ns) for ``rst_core_n`` and 4 ``clk_fab`` cycles (10 ns) for ``rst_fab_n``. Both are synchronous to their own clock and meet the same budgets as the interface beside them.
 
 The bucket engine
 -----------------
@@ -26,4 +66,46 @@ With the east side ready, beat 0 of every pair leaves exactly L = 80 cycles afte
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk_core``, 8 on ``clk_fab``. In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz. Every scan flip-flop of ASAP7 has only an inverting output, so the data inverts at each stage of a chain. The chain lengths and the inversion count of each chain are in the hand-off.
+Nine chains: 0 to 7 on ``clk_core``, 8 on ``clk_fab``. In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz, with 3 ns budgets on every port. Every scan flip-flop of ASAP7 has only an inverting output, so the data inverts at each stage of a chain. The core chains hold 1,252 or 1,253 flip-flops and chain 8 holds 147. ``views/kalix_mfe_scan_chains.csv`` gives each chain's clock, length, inversion count, ports and end flip-flops, and ``make check-scan`` shifts a pattern through all nine chains of the final netlist.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make rule
+   * - GDS
+     - ``build/kalix_mfe/handoff/kalix_mfe.gds`` (not committed)
+     - ``make handoff``
+   * - netlist and SPEF at SS and FF
+     - ``build/kalix_mfe/handoff/kalix_mfe.v``, ``kalix_mfe_ss.spef``, ``kalix_mfe_ff.spef`` (not committed)
+     - ``make handoff``
+   * - LEF abstract
+     - ``views/kalix_mfe.lef``
+     - ``make handoff``, copied by ``make views``
+   * - timing models
+     - ``views/kalix_mfe_ss.lib``, ``kalix_mfe_ff.lib``, ``kalix_mfe_shift_ss.lib``, ``kalix_mfe_shift_ff.lib``
+     - ``make handoff``, copied by ``make views``
+   * - constraints of each mode
+     - ``views/kalix_mfe_func.sdc``, ``kalix_mfe_shift.sdc``
+     - ``make handoff``, copied by ``make views``
+   * - pin order
+     - ``views/kalix_mfe_pins.csv``
+     - ``make handoff``, copied by ``make views``
+   * - scan chains
+     - ``views/kalix_mfe_scan_chains.csv``
+     - ``make handoff``, copied by ``make views``
+
+``make signoff`` writes the views again and the sign-off command compares them with the committed copies, so a committed view that falls behind the layout fails sign-off.
+
+What is an estimate, and what was not checked
+---------------------------------------------
+
+- The SRAM is ``fakeram7_64x256`` with one Liberty view for all corners. Its timing carries a 10% derate each way, and its power is the view's figure plus the 4 mW at full rate that the specification counts. Power and IR drop are therefore estimates.
+- Static IR drop is computed with the block fed evenly at every M9 strap, not from the core's bumps.
+- The kit's DRC deck reads a sample of the die's 330 windows in each draw. The draws that were read, and how many windows they covered, are in the record of the release run.
+- The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the cells' pins and compares every pin with the layout database, but extracts no device. The SRAM's layout is an empty stub, taken as its LEF pins, so nothing inside the macros is checked.
+- Crosstalk, electromigration and dynamic IR drop were not analysed.

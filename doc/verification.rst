@@ -60,14 +60,22 @@ Own checks
      - ``make place-gate``
      - a constraint that matches nothing, unconstrained outputs, overlapping macros, an open ground
    * - slice and floorplan checks
-     - ``make layout-checks``
-     - a moved register, a register in the next slice, swapped pins, a turned macro, an oversized netlist, signals allowed on M8, a cut chain
+     - ``make layout-checks``, ``make final-checks``
+     - a moved register, a register in the next slice, swapped pins, a turned macro, an oversized netlist, signals allowed on M8, a routed signal wire on M8, a cut chain
+   * - equivalence of the final netlist
+     - ``make equiv-final``
+     - the final netlist of a restitching that moved a functional buffer's input (run r06)
+   * - timing models against the block
+     - ``make check-models``
+     - a model with the west inputs' setup arcs or the scan inputs' hold arcs moved by 30 ps, a missing model, a cut result line
    * - scan shift simulation
      - ``make check-scan``
      - a chain cut at its scan input, a chain whose scan enable is tied low
    * - Vt share
      - ``make check-vt``
      - a layout with 26.7% SLVT
+
+The sign-off command's faults check plants seven faults in a copy of the project and its build and sees the own script fail on each: a slice register 2 um off its site, a register one row out of its slice, a routed wire moved to M8, a cut and a reordered scan chain, an SLVT share over 25%, and an ``out_valid`` register without reset (``[[fault]]`` in ``signoff/kalix_mfe.toml``, scripts in ``tests/faults/``).
 
 Known weaknesses
 ----------------
@@ -76,3 +84,5 @@ Known weaknesses
 - A zero-delay simulation cannot show a snapshot word torn by metastability. The argument that every copy is whole rests on the handshake and on the crossing constraints.
 - The time at which STATUS[1] first reads 1 after a fabric reset is not specified, beyond the 100 ns bound on every snapshot read.
 - The RTL's immediate assertions are qualified by the core reset, so in an RTL run started from random values they can fire at the first edge, before the reset is sampled. The sign-off runs start from zero in RTL and judge netlists without assertions.
+- The scan shift check finds a reordered chain only where the order changes its first or last flip-flop, its length or its inversions, because the chain report lists only those and a shift cannot see two flip-flops swapped inside a chain. The planted fault swaps the first two flip-flops of a chain.
+- The floorplan check's part on signal wires below the lowest signal layer cannot fail while that layer is M1. It was seen to fail only with the settings set to M3.

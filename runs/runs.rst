@@ -66,3 +66,23 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 52,399
      - 8,118
+   * - `r06 <r06_hold_at_cause.rst>`_
+     - 9295068
+     - routed with hold repair after routing, final timing; the first whole sign-off, of 4bcb7e0, failed rtl, gatesim, power and ir
+     - +75.1 (final timing stage)
+     - 0
+     - +8.1 (final timing stage)
+     - 0
+     - 0 router violations
+     - 49,591
+     - 7,950
+   * - `r07 <r07_closure_signoff.rst>`_
+     - 9295068
+     - routed, GDS, whole sign-off (PASS, record written)
+     - +84.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 49,591
+     - 7,950

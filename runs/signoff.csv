@@ -3,20 +3,20 @@ kalix_mfe,bench_cycles_per_pair,68
 kalix_mfe,bench_digit_width,8
 kalix_mfe,bench_latency_max_cycles,80
 kalix_mfe,bench_latency_min_cycles,80
-kalix_mfe,cell_area_um2,8117.63
+kalix_mfe,cell_area_um2,7949.63
 kalix_mfe,core_area_um2,28672.7
 kalix_mfe,die_area_um2,29431.9
 kalix_mfe,digit_width,8
 kalix_mfe,excepted_endpoints,436
 kalix_mfe,exceptions,7
-kalix_mfe,hold_slack_ns,0.003727
+kalix_mfe,hold_slack_ns,0.006831
 kalix_mfe,latency_over_640_per_w,0
 kalix_mfe,latency_spread_cycles,0
 kalix_mfe,max_delays_ns,10.8889
 kalix_mfe,pair_interval_over_640_per_w,-12
 kalix_mfe,period_ns,0.888889
-kalix_mfe,power_mw,57.5846
-kalix_mfe,setup_slack_ns,0.084294
+kalix_mfe,power_mw,57.5773
+kalix_mfe,setup_slack_ns,0.084741
 kalix_mfe,synth_cells,43823
 kalix_mfe,timed_endpoints,44043
-kalix_mfe,wire_length_um,530208
+kalix_mfe,wire_length_um,530215
