@@ -96,10 +96,9 @@ MODEL_CHECK_DIR    ?= $(CHECKS_ROOT)/models
 MODEL_SELFTEST_DIR := $(CHECKS_ROOT)/models_selftest
 MODEL_VIEW_DIR     ?= $(BUILD)/$(TOP)/handoff
 # The models' arcs are tables in slew and load, written without the clock ports' driving cell, and the
-# harness derates each delay arc as a whole where the block derates every cell and net, and the
-# constraint arcs carry no on-chip variation of the block's clock tree. In run r06 these moved no group
-# by more than 8.7 ps (the west inputs' hold at FF, about 5% of the insertion), so the check allows
-# 10 ps. No boundary path runs through an SRAM. The block's credit for the clock tree that it shares with its reference register
+# harness derates each delay arc as a whole where the block derates every cell and net. In run r07 these
+# moved no group by more than 7.5 ps (rst_fab_n, setup at SS), so the check allows 10 ps. No boundary
+# path runs through an SRAM. The block's credit for the clock tree that it shares with its reference register
 # is taken out of the comparison instead, since it reached 37 ps.
 MODEL_TOLERANCE_PS ?= 10
 MODEL_LIB_func_SS  ?= $(MODEL_VIEW_DIR)/$(TOP)_ss.lib
