@@ -42,7 +42,7 @@ The port budgets of the specification count from the mean clock arrival at the b
 
 To time the block from its model, the core adds this arrival to the time at which its tree reaches the block's clock pin, and applies the budgets of the specification from there: the loader's data must reach ``in_data`` within 400 ps of that point, and ``out_data`` is valid 355 ps before the next one. The path from ``rst_core_n`` to the ``clk_fab`` synchronizer is asynchronous and is bounded by one ``clk_core`` period without clock latency. The model's setup arc on that path includes the ``clk_fab`` insertion, so the core must take the model's ``clk_fab`` insertion off that path's slack where it bounds it.
 
-``make check-models`` times the block on its final layout and each model in a harness with the same budgets, drivers (``BUFx4_ASAP7_75t_L``) and loads (10 fF), one mode and one corner a session, and compares the worst slack of each interface group. In r07 the 42 comparisons agreed within 7.5 ps, against a tolerance of 10 ps, and the table is in ``build/kalix_mfe/checks/models/comparison.txt``. The models leave out:
+``make check-models`` times the block on its final layout and each model in a harness with the same budgets, drivers (``BUFx4_ASAP7_75t_L``) and loads (10 fF), one mode and one corner a session, and compares the worst slack of each interface group. In r07 the 42 comparisons agreed within 7.5 ps, against a tolerance of 10 ps, and the table is in ``build/kalix_mfe/checks/models/comparison.txt``. Every group but one agrees within 1 ps. The models read the hold of ``rst_fab_n`` 5.2 to 6.6 ps better than the block and its setup 5.9 to 7.5 ps worse, and the cause was not found, so the core should keep 7 ps more hold on ``rst_fab_n`` when it times with the models. The models leave out:
 
 - the credit for the clock tree that a port register shares with the reference register, up to 15 ps on ``in_ready`` and the AHB-Lite outputs, so the models are pessimistic there,
 - the macros' timing, which rests on the SRAM's single Liberty view with a 10% derate each way; no boundary path goes through a macro,

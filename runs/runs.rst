@@ -86,3 +86,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 49,591
      - 7,950
+   * - `r08 <r08_release_1_0.rst>`_
+     - 0896dec
+     - release 1.0: routed, GDS, whole sign-off and the release bars (PASS, record and lock compared)
+     - +84.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 49,591
+     - 7,950
