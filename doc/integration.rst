@@ -106,6 +106,6 @@ What is an estimate, and what was not checked
 
 - The SRAM is ``fakeram7_64x256`` with one Liberty view for all corners. Its timing carries a 10% derate each way, and its power is the view's figure plus the 4 mW at full rate that the specification counts. Power and IR drop are therefore estimates.
 - Static IR drop is computed with the block fed evenly at every M9 strap, not from the core's bumps.
-- The kit's DRC deck reads a sample of the die's 330 windows in each draw. The draws that were read, and how many windows they covered, are in the record of the release run.
+- The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the released layout read at least 224 distinct windows (record of run r08).
 - The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the cells' pins and compares every pin with the layout database, but extracts no device. The SRAM's layout is an empty stub, taken as its LEF pins, so nothing inside the macros is checked.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.

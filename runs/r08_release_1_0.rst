@@ -51,9 +51,9 @@ The record check compared the run with ``runs/signoff.csv`` from r07 and found e
 DRC over the die
 ----------------
 
-The deck reads 66 of the die's 330 windows in each draw. Besides the draw of the whole runs (the default seed, the same windows in r07 and r08), six further draws ran on a copy of the same DEF and GDS, each as ``signoff run signoff/kalix_mfe.toml --only drc --seed N -j 2`` with its own ``--out``, for the seeds 2 to 7. Every draw passed with no marker outside the rules that stock blocks break too.
+The deck reads 66 of the die's 330 windows in each draw. Besides the draw of the whole runs (the default seed, the same windows in r07 and r08), eleven further draws ran on a copy of the same DEF and GDS, each as ``signoff run signoff/kalix_mfe.toml -D layout=COPY --only drc --seed N -j 2`` with its own ``--out``: the seeds 2 to 7 before this record was first written, and 8 to 12 after it. Every draw passed with no marker outside the rules that stock blocks break too.
 
-The reports do not name their windows, so each window was named from the GDS that the deck read for it, by the centre of the intersection of its layers' boxes rounded to 2 um. The seven draws read at least 196 distinct windows of the 330. In two draws a pair of windows could not be told apart that way, so the true count is 196 to 198. About 134 windows, 40% of the die, have not been read on this layout.
+The reports do not name their windows, so each window was named from the GDS that the deck read for it, by the centre of the intersection of its layers' boxes rounded to 2 um. The same window gives the same name in every draw, but two windows can share one (in two draws a pair did), so the count is a lower bound. The twelve draws read at least 224 distinct windows of the 330, and the first seven at least 196. About a third of the die has not been read on this layout. The draws do not spread evenly over the die: twelve draws of 66 windows at random would leave only about 7% unread.
 
 Timing models against the block
 -------------------------------
@@ -129,7 +129,7 @@ All 42 comparisons (the table above and the opposite checks at each corner) lie 
 Open
 ----
 
-- About 40% of the die's DRC windows have not been read on this layout.
+- About a third of the die's DRC windows have not been read on this layout.
 - Hold at FF reads 6.8 ps in the sign-off against 8.1 ps in the flow's final timing stage.
 - The timing model of ``rst_fab_n`` differs from the block by up to 7.5 ps, for a reason not found.
 - Two mutants survive, and tearing of a snapshot word cannot be simulated (``doc/verification.rst``).
