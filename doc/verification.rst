@@ -75,7 +75,7 @@ Own checks
      - ``make check-vt``
      - a layout with 26.7% SLVT
 
-The sign-off command's faults check plants seven faults in a copy of the project and its build and sees the own script fail on each: a slice register 2 um off its site, a register one row out of its slice, a routed wire moved to M8, a cut and a reordered scan chain, an SLVT share over 25%, and an ``out_valid`` register without reset (``[[fault]]`` in ``signoff/kalix_mfe.toml``, scripts in ``tests/faults/``).
+The sign-off command's faults check plants eight faults in a copy of the project and its build and sees the own script fail on each: a slice register 2 um off its site, a register one row out of its slice, a routed wire moved to M8, a cut and a reordered scan chain, an SLVT share over 25%, an ``out_valid`` register without reset, and a timing model whose west inputs' setup arcs are moved by 30 ps (``[[fault]]`` in ``signoff/kalix_mfe.toml``, scripts in ``tests/faults/``).
 
 Known weaknesses
 ----------------

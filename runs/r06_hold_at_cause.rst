@@ -81,6 +81,8 @@ Causes and fixes
 
 *Two extractions.* The first trial of that stage extracted the router's database in its own session and found every endpoint above 7.5 ps, while the final timing stage, which extracts the DEF as the sign-off does, found 5.2 ps on an SRAM input. The database's extraction gave the clock nets about a fifth less resistance (4.14 kOhm against 4.92 kOhm on ``clknet_2_2_0_clk_core``) at the same capacitance. The stage now reads the extraction of the routed DEF, made in a session of its own. The sign-off's extraction also gives the cut layers the platform's via resistances, which ours lacked: with them, hold at FF on the same layout read 7.4 ps instead of 8.1 ps, and the sign-off read 6.2 ps. Both of our extractions now set them first.
 
+*Clock trunks.* After the restitching, the endpoints that routing moved most were the SRAM read registers feeding the output stage across two branches of the tree, and the repair after routing takes them. A non-default rule or a fixed layer for the trunks was not tried in this run.
+
 *Input ports.* The west stream registers are clocked late against the mean, so each ``in_data`` bit needs about two delay cells. Clocking them earlier would move the same need onto their 256-bit paths into the SRAM wrappers. They stay as they are, and the specification states the cause.
 
 The outline is now given as die and core coordinates (``DIE_AREA``, ``CORE_AREA``), and the floorplan check reports the netlist's utilization inside it: 53.02%, within the stated 0.5 point.

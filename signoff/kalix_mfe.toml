@@ -110,6 +110,23 @@ built = "build/kalix_mfe/handoff/kalix_mfe_pins.csv"
 committed = "views/kalix_mfe_scan_chains.csv"
 built = "build/kalix_mfe/handoff/kalix_mfe_scan_chains.csv"
 
+[[fault]]
+name = "timing_model_off_block"
+build = "python3 tests/checks/model_check.py skew --liberty build/kalix_mfe/handoff/kalix_mfe_ss.lib --group west_inputs --check setup --ps 30 --out build/kalix_mfe/handoff/kalix_mfe_ss.lib"
+command = "make check-models"
+says = "FAIL: func west_inputs SS setup differs by"
+needs = ["build/kalix_mfe/final/final.def", "build/kalix_mfe/final/final.spef",
+         "build/kalix_mfe/handoff/kalix_mfe_ss.lib", "build/kalix_mfe/handoff/kalix_mfe_ff.lib",
+         "build/kalix_mfe/handoff/kalix_mfe_shift_ss.lib", "build/kalix_mfe/handoff/kalix_mfe_shift_ff.lib",
+         "build/kalix_mfe/liberty/AO_LVT_SS.lib", "build/kalix_mfe/liberty/AO_LVT_FF.lib",
+         "build/kalix_mfe/liberty/AO_SLVT_SS.lib", "build/kalix_mfe/liberty/AO_SLVT_FF.lib",
+         "build/kalix_mfe/liberty/OA_LVT_SS.lib", "build/kalix_mfe/liberty/OA_LVT_FF.lib",
+         "build/kalix_mfe/liberty/OA_SLVT_SS.lib", "build/kalix_mfe/liberty/OA_SLVT_FF.lib",
+         "build/kalix_mfe/liberty/SEQ_LVT_SS.lib", "build/kalix_mfe/liberty/SEQ_LVT_FF.lib",
+         "build/kalix_mfe/liberty/SEQ_SLVT_SS.lib", "build/kalix_mfe/liberty/SEQ_SLVT_FF.lib",
+         "build/kalix_mfe/liberty/SIMPLE_LVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_LVT_FF.lib",
+         "build/kalix_mfe/liberty/SIMPLE_SLVT_SS.lib", "build/kalix_mfe/liberty/SIMPLE_SLVT_FF.lib"]
+
 # POWER
 [power]
 workload = "test=workload"
