@@ -1,25 +1,28 @@
 r08, release 1.0
 ================
 
-Release 1.0 is commit 0896dec. In a clean checkout of it, ``make signoff SIGNOFF_CORES=8`` rebuilt the block from synthesis to GDS and the views, and then ``signoff run signoff/kalix_mfe.toml --release -j 8 --out build/signoff/release`` ran the release bars on the same build. Both ended with ``SIGNOFF PASS`` and nothing pending, since ``signoff/pending`` does not exist.
+Release 1.0 is commit aa83250. In a clean checkout of it, ``make signoff SIGNOFF_CORES=8`` rebuilt the block from synthesis to GDS and the views, and then ``signoff run signoff/kalix_mfe.toml --release -j 8 --out build/signoff/release`` ran the release bars on the same build. Both ended with ``SIGNOFF PASS`` and nothing pending, since ``signoff/pending`` does not exist.
 
 ``make signoff`` (``signoff: 14 passed, 0 failed``, 18 minutes)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      9 of 9 items passed, 2 s
-    PASS  faults       7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 646 s
+    PASS  faults       8 of 8 items passed, 38 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS kalix_mfe: 31 passed; not applicable: frozen, antenna, levels
 
-The release run (11 minutes)::
+The release run (13 minutes)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      9 of 9 items passed, 2 s
-    PASS  drc          3 of 3 items passed, 592 s
+    PASS  drc          3 of 3 items passed, 649 s
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       7 of 7 items passed, 36 s
+    PASS  faults       8 of 8 items passed, 41 s
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS kalix_mfe: 31 passed; not applicable: frozen, antenna, levels
+
+The same two runs had passed on commit 0896dec an hour before, with seven planted faults. The eighth, a timing model off its block, was added before this release, and the release was run again.
 
 The record check compared the run with ``runs/signoff.csv`` from r07 and found every figure within 2%, and the lock check compared the locked limits. The final DEF of this checkout is byte for byte the layout of r07 (SHA-256 ``e2134318...``), so the figures are those of r07.
 
@@ -51,7 +54,7 @@ The record check compared the run with ``runs/signoff.csv`` from r07 and found e
 DRC over the die
 ----------------
 
-The deck reads 66 of the die's 330 windows in each draw. Besides the draw of the whole runs (the default seed, the same windows in r07 and r08), eleven further draws ran on a copy of the same DEF and GDS, each as ``signoff run signoff/kalix_mfe.toml -D layout=COPY --only drc --seed N -j 2`` with its own ``--out``: the seeds 2 to 7 before this record was first written, and 8 to 12 after it. Every draw passed with no marker outside the rules that stock blocks break too.
+The deck reads 66 of the die's 330 windows in each draw. Besides the draw of the whole runs (the default seed, the same windows in r07 and r08), eleven further draws ran on a copy of the same DEF and GDS, each as ``signoff run signoff/kalix_mfe.toml -D layout=COPY --only drc --seed N -j 2`` with its own ``--out``, for the seeds 2 to 12. Every draw passed with no marker outside the rules that stock blocks break too.
 
 The reports do not name their windows, so each window was named from the GDS that the deck read for it, by the centre of the intersection of its layers' boxes rounded to 2 um. The same window gives the same name in every draw, but two windows can share one (in two draws a pair did), so the count is a lower bound. The twelve draws read at least 224 distinct windows of the 330, and the first seven at least 196. About a third of the die has not been read on this layout. The draws do not spread evenly over the die: twelve draws of 66 windows at random would leave only about 7% unread.
 

@@ -87,7 +87,7 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 49,591
      - 7,950
    * - `r08 <r08_release_1_0.rst>`_
-     - 0896dec
+     - aa83250
      - release 1.0: routed, GDS, whole sign-off and the release bars (PASS, record and lock compared)
      - +84.7
      - 0
