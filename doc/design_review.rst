@@ -71,3 +71,47 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - rst_fab_n is the HRESETn of the whole AHB-Lite segment, master included, which holds IDLE during the reset; an assertion in the slave flags a transfer started then.
      - assertion in ``mfe_regs``; bench ``test=reset`` and ``test=ahb``
+
+ECO 1.1, counter clear
+----------------------
+
+The counter clear of release 1.1 changes the architecture, so its plan was reviewed in the same way against the requirements and the released interface, register block and snapshot crossing. Rows E1 to E5 come from that review of the plan, and row E6 was found while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The clear falls only at the copy of the round after the clearing one, so the next raise carries the clear again and clears a second time. A y beat between the two clear edges is counted in the first read with CTRL[1] = 0 and then lost.
+     - high
+     - ``clear_sent_q``: a round carries the clear only once, and both flags fall at the next round's copy.
+     - bench ``test=clear_workload`` (counts checked against the events since the clear edge over several rounds after it)
+   * - E2
+     - CTRL = 0x3 from disabled: the enable reaches the core in 4 cycles and a pair is taken before the clear edge, up to about 23 ns later, so the batch's first pair is erased from PAIRS_IN and RANGE_ERRORS, depending on the phase.
+     - high
+     - The enable seen by the core does not change until the clear edge.
+     - bench ``test=clear_enable`` (CTRL = 0x3 written at every phase of the handshake, first pair counted)
+   * - E3
+     - A CTRL read right behind the clear write loads its data at the edge that sets the flag and returns CTRL[1] = 0, so firmware reads stale counts.
+     - medium
+     - CTRL[1] returns the next value of the flag.
+     - bench ``test=clear_readback`` (0x2 written, CTRL read back to back)
+   * - E4
+     - A fabric reset in the cycle after a raise that carries the clear: the core still captures and clears, while a cycle earlier it does not.
+     - medium
+     - The interface gives both outcomes. The bench accepts either and checks that the counts are whole.
+     - bench ``test=clear_reset`` (fabric reset in each cycle of a carrying handshake)
+   * - E5
+     - The counters' reset is merged into a gate on every bit of the 1.0 netlist, so the clear touches all 96 bits, a buffer tree and about 300 nets, not a few gates. Targets set from a first guess would fail.
+     - medium
+     - The targets come from a count on the 1.0 final netlist and its free sites, made before the ECO script.
+     - the ECO's goals in its sign-off run
+   * - E6
+     - Enable held until the clear edge with the plan's three flip-flops: the write has already replaced CTRL.enable, so nothing holds the old enable. With CTRL = 0x2 while enabled, a gate on the new value drops the enable at once, and with 0x3 while enabled it would stall the stream until the clear edge.
+     - medium
+     - A fourth flip-flop, ``ctrl_enable_q``, holds CTRL.enable as written, and ``enable_q`` holds the enable sent to the core.
+     - bench ``test=clear_enable`` (0x3 from disabled and from enabled, 0x2 from enabled, at every phase)

@@ -180,7 +180,7 @@ The buffer level is the number of pairs whose k beat has been transferred and wh
 Registers
 ---------
 
-The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses are 32-bit words (``ahb_hsize`` = 0b010) at addresses with ``ahb_haddr[1:0]`` = 0. The address phase is taken at an edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes ``ahb_hwdata`` at the end of its data phase. Read data is presented in the data phase, and a read of CTRL whose address phase overlaps the data phase of a CTRL write returns the written value. Every OKAY response has no wait state.
+The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses are 32-bit words (``ahb_hsize`` = 0b010) at addresses with ``ahb_haddr[1:0]`` = 0. The address phase is taken at an edge where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. A write takes ``ahb_hwdata`` at the end of its data phase. Read data is presented in the data phase, and a read of CTRL whose address phase overlaps the data phase of a CTRL write returns the written enable in bit 0. Every OKAY response has no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +192,7 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
    * - 0x00
      - CTRL
      - read, write
-     - [0] enable, reset value 0; [31:1] read as 0, writes ignored
+     - [0] enable, reset value 0; [1] clear, reads 1 while a clear is pending, reset value 0 (from release 1.1; release 1.0 reads 0 and ignores the write); [31:2] read as 0, writes ignored
    * - 0x04
      - STATUS
      - read
@@ -204,21 +204,55 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
    * - 0x0C
      - PAIRS_IN
      - read
-     - y beats transferred since the core reset, modulo 2^32
+     - y beats transferred since the core reset or the last clear, modulo 2^32
    * - 0x10
      - PAIRS_OUT
      - read
-     - beat-3 transfers since the core reset, modulo 2^32
+     - beat-3 transfers since the core reset or the last clear, modulo 2^32
    * - 0x14
      - RANGE_ERRORS
      - read
-     - accepted pairs with the range flag set, modulo 2^32
+     - accepted pairs with the range flag set since the core reset or the last clear, modulo 2^32
 
 An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) is given to an access at any other address, a write to a register other than CTRL, a size other than a word, and an address with ``ahb_haddr[1:0]`` not 0. Such an access changes nothing. ``ahb_htrans`` IDLE and BUSY get OKAY and change nothing.
 
 STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer and changes within 3 ``clk_fab`` cycles of the reset being asserted or released. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. While the core is in reset, the snapshot registers keep their last value. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, so until then no read returns STATUS[1] = 1 together with STATUS[0] = 1.
 
 A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the end of its data phase.
+
+Counter clear
+~~~~~~~~~~~~~
+
+From release 1.1, CTRL[1] zeroes PAIRS_IN, PAIRS_OUT and RANGE_ERRORS without a core reset, so that firmware can count one batch at a time while pairs are in flight. LEVEL, STATUS and the streams are not affected. The clear rides on the snapshot transfer, so it takes effect a short time after the write, and CTRL[1] tells when the counts since the clear can be read. In what follows, W is the ``clk_fab`` edge that ends the data phase of the write.
+
+- A legal CTRL write with ``ahb_hwdata[1]`` = 1 requests a clear, and the same write sets CTRL.enable from ``ahb_hwdata[0]``. A write with ``ahb_hwdata[1]`` = 0 does not touch a pending clear. An access that gets an ERROR response changes nothing, whatever ``ahb_hwdata[1]`` holds.
+- The core performs the clear at one ``clk_core`` edge, the clear edge. At that edge each counter loads the count of its own event in that edge (0 or 1), so an event in the clear edge is counted after the clear and an event before it is counted before. No event is lost or counted twice.
+- The snapshot taken at the clear edge still holds the counts before the clear. CTRL[1] reads 1 from W until the shadow registers take the first snapshot captured after the clear edge, and 0 from then on. Once a read has returned CTRL[1] = 0, every later read of PAIRS_IN, PAIRS_OUT and RANGE_ERRORS returns counts since that clear edge (or since a later clear or core reset).
+- A read of CTRL returns in bit 1 the pending flag as it is after the edge that ends the read's address phase. A read right behind the write (its address phase overlapping the write's data phase) therefore returns CTRL[1] = 1, just as it returns the written enable in bit 0.
+- Enable and clear in one write take effect in that order. The enable seen by the core keeps its old value until the clear edge has passed, and changes at the copy of the snapshot taken at the clear edge. A batch started with CTRL = 0x3 from disabled is thus counted from its first pair, and a batch ended with CTRL = 0x2 is counted up to its last pair before the clear. CTRL[0] returns the written enable at once, while STATUS[2] follows the core.
+- A clear written while CTRL[1] reads 1 is merged into the pending one: no second clear is performed, and the counts that can be read once CTRL[1] falls run from the one clear edge, which may lie before the second write. The enable of such a write waits for the copy of the snapshot taken at the clear edge if that copy has not been made yet, and otherwise reaches the core as usual. A write that requests a clear in the very edge at which CTRL[1] would fall starts a new clear, and CTRL[1] stays 1.
+- A fabric reset sets CTRL[1] to 0. A clear that was pending then is either performed, at a ``clk_core`` edge no later than 3 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low, or not performed at all. Either way every snapshot is whole, and no clear follows unless a new one is written.
+- A core reset zeroes the counters as before. A clear that is still pending stays pending, and the core may perform it at its first snapshot after leaving reset, which zeroes the counters once more. The bounds below then count from the first ``clk_core`` edge that samples ``rst_core_n`` high, where that is later than W.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after W
+     - at most
+     - at 400 MHz and 1.125 GHz
+   * - clear edge
+     - 12 ``clk_core`` cycles plus 8 ``clk_fab`` cycles
+     - 30.7 ns
+   * - enable of the same write reaches the core
+     - 16 ``clk_core`` cycles plus 12 ``clk_fab`` cycles
+     - 44.2 ns
+   * - CTRL[1] reads 0
+     - 20 ``clk_core`` cycles plus 20 ``clk_fab`` cycles
+     - 67.8 ns
+
+The clear edge also comes no earlier than the second ``clk_core`` edge after the first ``clk_fab`` edge after W, so every event up to then is counted before the clear.
+
+For a count per batch, firmware writes CTRL = 0x3 (or 0x2 to stop the stream, or 0x3 again between batches), polls CTRL until bit 1 reads 0, and then reads the counters. Counts read while CTRL[1] reads 1 may lie on either side of the clear.
 
 Resets
 ------
@@ -236,7 +270,7 @@ Both resets are synchronous: each is sampled at the rising edges of its own cloc
      - every slot and pair in flight, the beat count (the next beat is k), the counters, both engines and the east stream. ``in_ready`` and ``out_valid`` are low from the second edge that samples the reset low until the reset ends, and for up to 3 cycles after.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles
-     - CTRL.enable (to 0), the snapshot registers (to 0) and STATUS[1]. The core finishes every pair whose k beat it had taken, and takes no k beat from 5 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low.
+     - CTRL.enable (to 0), CTRL[1] (to 0), the snapshot registers (to 0) and STATUS[1]. The core finishes every pair whose k beat it had taken, and takes no k beat from 5 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low.
 
 During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the master must hold ``ahb_htrans`` at IDLE: ``rst_fab_n`` is the HRESETn of the whole AHB-Lite segment, master included. A transfer whose address phase falls in the first cycle after the reset ends is taken as usual. A core reset alone does not disturb the AHB-Lite slave. A pair cut by a core reset is lost, and the east side sees at most the beats that had left, so it must drop a pair that ends before beat 3 (``out_digits[66:65]`` starts again at 0).
 

@@ -377,3 +377,48 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 28a0396, the last commit that changed ``rtl/``, with w = 8. It synthesizes to 43,823 standard cells of 6,680 um² (r01), and places and routes to 51,421 cells (r03). The outline that the freeze fixes, from 53% starting utilization of the scan netlist's 7,421.5 um² and the macros' 7,780.5 um², is a die of 140.076 × 210.114 um (29,431.9 um²) around a core of 137.916 × 207.900 um (28,672.7 um², 770 rows). A later change to the RTL needs a reason from a report, a review or a failing test, given in its commit.
+
+Counter clear (release 1.1)
+---------------------------
+
+Release 1.1 adds CTRL[1], a clear of the three core counters that the MSM core's firmware needs for counts per batch (Kalix-MFE interface, section Counter clear). It is carried onto the released layout as a functional ECO. The RTL, testbench, constraints and scripts of release 1.0 stay as they are, so that make still rebuilds and signs off release 1.0, and the change is a patch in ``eco/`` that make applies to a copy.
+
+The clear rides on the snapshot handshake and needs no synchronizer of its own. Four ``clk_fab`` flip-flops are added, all of them scan flip-flops in the ``clk_fab`` chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - reset
+     - loads
+   * - ``u_regs.clear_pending_q``
+     - 0
+     - 1 at a legal CTRL write with ``ahb_hwdata[1]`` = 1, 0 at the copy of the first snapshot after the clear edge; the set wins
+   * - ``u_regs.ctrl_enable_q``
+     - 0
+     - CTRL.enable as written, which CTRL[0] returns
+   * - ``u_status_sync.clear_carried_q``
+     - none
+     - ``clear_pending_q & !clear_sent_q``, only in the cycle that raises the snapshot request
+   * - ``u_status_sync.clear_sent_q``
+     - 0
+     - 1 at a raise that carries the clear, 0 together with ``clear_pending_q``
+
+``u_regs.enable_q`` keeps its name and its synchronizer into ``clk_core``, and now holds the enable as sent to the core. It follows ``ctrl_enable_q`` except while a clear is pending and its clear edge has not yet been seen on the fabric side (from the write until the copy of the round that carries the clear). Holding the old value needs a bit of its own, because the write has already replaced CTRL.enable, so the plan's three flip-flops became four (design review, row E6).
+
+On the core side the capture edge of a round whose ``clear_carried_q`` is 1 is the clear edge: the snapshot takes the counts as before, and each counter loads the increment of that edge. The sequencer gets this as one new input beside the core reset.
+
+``clear_carried_q`` has no reset. It changes only at a raise, while the request is low and the core has dropped its acknowledge, and stays stable until the next raise. A fabric reset drops the request at once, but a capture can still be under way in the core for up to three ``clk_core`` edges, and it must read the flag whole. The flag is therefore a qualified crossing: the core reads it only in a capture, which follows from the request synchronizer, and the existing bound of one ``clk_core`` period on every path between the clocks covers it with more than a round to spare.
+
+The clear falls at the copy of the round after the clearing one, so a round must carry the clear only once. ``clear_sent_q`` marks that the clear has gone out, and both flags fall at the next copy (design review, row E1). CTRL[1] returns the next value of ``clear_pending_q``, as bit 0 returns the next CTRL.enable, so a read right behind the write sees the clear (row E3).
+
+Latency
+~~~~~~~
+
+A round of the handshake has four steps, each through a two-flop synchronizer and one edge of logic: the raise reaches the capture in 3 or 4 ``clk_core`` edges, the acknowledge reaches the copy in 3 or 4 ``clk_fab`` edges, the fall of the request reaches the fall of the acknowledge in 3 or 4 ``clk_core`` edges, and that reaches the next raise in 3 or 4 ``clk_fab`` edges. The n-th edge after an instant comes at most n periods later, so a round lasts at most 8 ``clk_core`` plus 8 ``clk_fab`` cycles (27.1 ns) and at least 4 of each (13.6 ns).
+
+- Clear edge. A round whose raise coincides with W does not carry the clear, so in the worst case that round runs to its end and the next raise carries it: one round plus the 4 ``clk_core`` cycles from that raise to its capture, 12 ``clk_core`` plus 8 ``clk_fab`` cycles (30.7 ns).
+- Enable. The enable is released at the copy of the carrying round, at most 4 ``clk_fab`` cycles after the clear edge, and the synchronizer adds its usual 4 ``clk_core`` cycles: 16 ``clk_core`` plus 12 ``clk_fab`` cycles (44.2 ns).
+- CTRL[1] = 0. From the clear edge, the copy of the carrying round, one more half round to the next raise, its capture and its copy take 8 ``clk_core`` plus 12 ``clk_fab`` cycles, so 20 of each from W (67.8 ns).
+- After a core reset, the core's side of the handshake starts from idle at the first edge that samples ``rst_core_n`` high, and the fabric side's acknowledge has fallen by then, since the least reset length (14.2 ns) exceeds the three ``clk_fab`` edges that it needs. The same bounds then hold from that edge.
+- After a fabric reset, the request falls at the first edge that samples the reset low, and a capture can follow for at most three ``clk_core`` edges. The next raise comes at least 4 ``clk_fab`` cycles later, so ``clear_carried_q`` is stable through any such capture.
