@@ -75,7 +75,7 @@ The plan was reviewed against the requirements by working concrete cases through
 ECO 1.1, counter clear
 ----------------------
 
-The counter clear of release 1.1 changes the architecture, so its plan was reviewed in the same way against the requirements and the released interface, register block and snapshot crossing. Rows E1 to E5 come from that review of the plan, and row E6 was found while the specification was written.
+The counter clear of release 1.1 changes the architecture, so its plan was reviewed in the same way against the requirements and the released interface, register block and snapshot crossing. Rows E1 to E5 come from that review of the plan, and row E6 was found while the specification was written. The specification of the change was then read, before the RTL patch, by a reviewer with no part in it, who had only the requirements, the plan and the specification and worked the cases through a small two-clock model of the stated behaviour. Rows E7 to E11 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,34 @@ The counter clear of release 1.1 changes the architecture, so its plan was revie
      - The targets come from a count on the 1.0 final netlist and its free sites, made before the ECO script.
      - the ECO's goals in its sign-off run
    * - E6
-     - Enable held until the clear edge with the plan's three flip-flops: the write has already replaced CTRL.enable, so nothing holds the old enable. With CTRL = 0x2 while enabled, a gate on the new value drops the enable at once, and with 0x3 while enabled it would stall the stream until the clear edge.
+     - Enable held until the clear edge with the plan's three flip-flops: the write has already replaced CTRL.enable, so nothing keeps the written 1 of a CTRL = 0x3 from disabled while the enable to the core waits, and a gate on the pending flag alone would stop an enabled stream (0x3 while enabled) until the clear edge.
      - medium
      - A fourth flip-flop, ``ctrl_enable_q``, holds CTRL.enable as written, and ``enable_q`` holds the enable sent to the core.
-     - bench ``test=clear_enable`` (0x3 from disabled and from enabled, 0x2 from enabled, at every phase)
+     - bench ``test=clear_enable`` (0x3 from disabled and from enabled, at every phase)
+   * - E7
+     - A clear written in the very edge at which CTRL[1] falls: read literally, ``clear_sent_q`` falls only "together with" ``clear_pending_q``, which stays 1, so the next round does not carry the new clear and CTRL[1] falls a round later with no second clear. Firmware then reads counts from before its own write.
+     - medium
+     - ``clear_sent_q`` falls at every copy at which the pending flag would fall, even where a write sets the flag again in that edge.
+     - bench ``test=clear_merge`` (a clear written at the edge at which CTRL[1] falls)
+   * - E8
+     - Enabled block, CTRL = 0x3 and then CTRL = 0 in the next transfer: with every change of the enable held while a clear is pending, the 0 reaches the core up to about 42 ns later, against the released 4 ``clk_core`` cycles, and k beats are taken in between.
+     - medium
+     - Only a rise of the enable is held. A fall reaches the core within 4 cycles as released.
+     - bench ``test=clear_enable`` (0x3 then 0 from enabled)
+   * - E9
+     - The counts up to the clear edge are copied to the shadow registers only while CTRL[1] still reads 1, and are replaced before it falls, so a batch's closing count cannot be read while pairs stream. Events between the last read and the clear edge are counted in no read, and the last pairs' beat 3 of a batch ended by 0x2 lands in the next batch's PAIRS_OUT.
+     - medium
+     - No new register. The interface drops the claim about 0x2 and gives a firmware sequence for exact counts per batch: stop with CTRL = 0, wait for idle and the snapshot age, read, then start the next batch with CTRL = 0x3. A clear under traffic still loses no event from the counters.
+     - bench ``test=clear_workload`` (events since the clear edge, several rounds after it), ``test=clear`` (the sequence with idle)
+   * - E10
+     - ``clear_carried_q`` crosses into ``clk_core`` but is missing from the crossing table, and the stated margin of "more than a round" is wrong: the bound on the path is one ``clk_core`` period.
+     - low
+     - A crossing row for ``clear_carried_q`` (qualified), and the margin stated as at least one ``clk_core`` cycle before the earliest capture that reads the flag.
+     - sign-off crossings check, with the qualified entry for ``clear_carried_q``
+   * - E11
+     - The plan counts three new flip-flops and a few gates, while the specification needs four, the hold of the enable and a changed read multiplexer, so targets from the plan would be wrong.
+     - low
+     - The targets are set from the count on the release database and the specification's design.
+     - the ECO's goals in its sign-off run
+
+The same reading found points that a testbench writer would have had to guess, and the interface and specification now state them: the edges at which each counter counts its event, that the acknowledge rises at the capture edge and the request falls at the copy edge, the edge that releases a held enable, which clear the counts run from after a core reset during a pending clear, the earliest clear edge, a write cut by a fabric reset, the enable of a merged write, the place of the new flip-flops in the ``clk_fab`` chain and its new length, and that CTRL[1] can read 1 for a whole core reset.

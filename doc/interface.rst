@@ -223,16 +223,16 @@ A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the e
 Counter clear
 ~~~~~~~~~~~~~
 
-From release 1.1, CTRL[1] zeroes PAIRS_IN, PAIRS_OUT and RANGE_ERRORS without a core reset, so that firmware can count one batch at a time while pairs are in flight. LEVEL, STATUS and the streams are not affected. The clear rides on the snapshot transfer, so it takes effect a short time after the write, and CTRL[1] tells when the counts since the clear can be read. In what follows, W is the ``clk_fab`` edge that ends the data phase of the write.
+From release 1.1, CTRL[1] zeroes PAIRS_IN, PAIRS_OUT and RANGE_ERRORS without a core reset, so that firmware can count one batch at a time without losing the pairs in flight. LEVEL, STATUS and the streams are not affected. The clear rides on the snapshot transfer, so it takes effect a short time after the write, and CTRL[1] tells when the counts since the clear can be read. In what follows, W is the ``clk_fab`` edge that ends the data phase of the write.
 
-- A legal CTRL write with ``ahb_hwdata[1]`` = 1 requests a clear, and the same write sets CTRL.enable from ``ahb_hwdata[0]``. A write with ``ahb_hwdata[1]`` = 0 does not touch a pending clear. An access that gets an ERROR response changes nothing, whatever ``ahb_hwdata[1]`` holds.
-- The core performs the clear at one ``clk_core`` edge, the clear edge. At that edge each counter loads the count of its own event in that edge (0 or 1), so an event in the clear edge is counted after the clear and an event before it is counted before. No event is lost or counted twice.
+- A legal CTRL write with ``ahb_hwdata[1]`` = 1 requests a clear, and the same write sets CTRL.enable from ``ahb_hwdata[0]``. A write with ``ahb_hwdata[1]`` = 0 does not touch a pending clear. An access that gets an ERROR response changes nothing, whatever ``ahb_hwdata[1]`` holds, and so does a write whose data phase ends at an edge that samples ``rst_fab_n`` low.
+- The core performs the clear at one ``clk_core`` edge, the clear edge. At that edge each counter loads the count of its own event in that edge (0 or 1), so an event in the clear edge is counted after the clear and an event before it is counted before. No event is lost or counted twice. PAIRS_IN counts a y beat at the first ``clk_core`` edge after the edge that transfers it, RANGE_ERRORS counts a flagged pair at the third edge after its y beat, and PAIRS_OUT counts a beat 3 at the first edge after the edge that transfers it.
 - The snapshot taken at the clear edge still holds the counts before the clear. CTRL[1] reads 1 from W until the shadow registers take the first snapshot captured after the clear edge, and 0 from then on. Once a read has returned CTRL[1] = 0, every later read of PAIRS_IN, PAIRS_OUT and RANGE_ERRORS returns counts since that clear edge (or since a later clear or core reset).
 - A read of CTRL returns in bit 1 the pending flag as it is after the edge that ends the read's address phase. A read right behind the write (its address phase overlapping the write's data phase) therefore returns CTRL[1] = 1, just as it returns the written enable in bit 0.
-- Enable and clear in one write take effect in that order. The enable seen by the core keeps its old value until the clear edge has passed, and changes at the copy of the snapshot taken at the clear edge. A batch started with CTRL = 0x3 from disabled is thus counted from its first pair, and a batch ended with CTRL = 0x2 is counted up to its last pair before the clear. CTRL[0] returns the written enable at once, while STATUS[2] follows the core.
-- A clear written while CTRL[1] reads 1 is merged into the pending one: no second clear is performed, and the counts that can be read once CTRL[1] falls run from the one clear edge, which may lie before the second write. The enable of such a write waits for the copy of the snapshot taken at the clear edge if that copy has not been made yet, and otherwise reaches the core as usual. A write that requests a clear in the very edge at which CTRL[1] would fall starts a new clear, and CTRL[1] stays 1.
+- Enable and clear in one write take effect in that order. While a clear is pending and its clear edge has not yet been seen on the fabric side, a rise of the enable waits: the enable seen by the core stays 0 until the edge that copies the snapshot taken at the clear edge, and rises there. A batch started with CTRL = 0x3 from disabled is thus counted from its first pair. A fall of the enable is never held, so a write of 0 to CTRL.enable reaches the core within 4 ``clk_core`` cycles, as above, with or without a clear. CTRL[0] returns the written enable at once, while STATUS[2] follows the core.
+- A clear written while CTRL[1] reads 1 is merged into the pending one: no second clear is performed, and the counts that can be read once CTRL[1] falls run from the one clear edge, which may lie before the second write. A rise of the enable in such a write waits for the same copy as above if that copy has not been made yet. A write that requests a clear in the very edge at which CTRL[1] would fall starts a new clear: CTRL[1] stays 1, and the next round carries the new clear.
 - A fabric reset sets CTRL[1] to 0. A clear that was pending then is either performed, at a ``clk_core`` edge no later than 3 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low, or not performed at all. Either way every snapshot is whole, and no clear follows unless a new one is written.
-- A core reset zeroes the counters as before. A clear that is still pending stays pending, and the core may perform it at its first snapshot after leaving reset, which zeroes the counters once more. The bounds below then count from the first ``clk_core`` edge that samples ``rst_core_n`` high, where that is later than W.
+- A core reset zeroes the counters as before. A clear that is still pending stays pending, and CTRL[1] can read 1 for the whole core reset. The core may perform the clear at its first snapshot after leaving reset, which zeroes the counters once more, and the counts that can be read once CTRL[1] falls run from the later of that clear edge and the core's release. The bounds below then count from the first ``clk_core`` edge that samples ``rst_core_n`` high, where that is later than W.
 
 .. list-table::
    :header-rows: 1
@@ -250,9 +250,9 @@ From release 1.1, CTRL[1] zeroes PAIRS_IN, PAIRS_OUT and RANGE_ERRORS without a 
      - 20 ``clk_core`` cycles plus 20 ``clk_fab`` cycles
      - 67.8 ns
 
-The clear edge also comes no earlier than the second ``clk_core`` edge after the first ``clk_fab`` edge after W, so every event up to then is counted before the clear.
+The clear edge also comes no earlier than the third ``clk_core`` edge after the first ``clk_fab`` edge after W, so every event before that edge is counted before the clear.
 
-For a count per batch, firmware writes CTRL = 0x3 (or 0x2 to stop the stream, or 0x3 again between batches), polls CTRL until bit 1 reads 0, and then reads the counters. Counts read while CTRL[1] reads 1 may lie on either side of the clear.
+The counts since a clear can be read once CTRL[1] reads 0, but the counts up to the clear edge cannot: the snapshot that holds them is replaced before CTRL[1] falls. For an exact count per batch, firmware therefore ends a batch by writing CTRL = 0, waits until STATUS[3] (idle) reads 1 and 100 ns more, reads the batch's counters, and starts the next batch with CTRL = 0x3, then polls CTRL until bit 1 reads 0 before it reads counts of the new batch. Counts read while CTRL[1] reads 1 may lie on either side of the clear. A clear written while pairs stream loses no event either, but the events between the last read and the clear edge are counted in no read.
 
 Resets
 ------

@@ -402,23 +402,85 @@ The clear rides on the snapshot handshake and needs no synchronizer of its own. 
      - ``clear_pending_q & !clear_sent_q``, only in the cycle that raises the snapshot request
    * - ``u_status_sync.clear_sent_q``
      - 0
-     - 1 at a raise that carries the clear, 0 together with ``clear_pending_q``
+     - 1 at a raise that carries the clear, 0 at every copy at which ``clear_pending_q`` would fall, also where a write sets the pending flag again in that edge
 
-``u_regs.enable_q`` keeps its name and its synchronizer into ``clk_core``, and now holds the enable as sent to the core. It follows ``ctrl_enable_q`` except while a clear is pending and its clear edge has not yet been seen on the fabric side (from the write until the copy of the round that carries the clear). Holding the old value needs a bit of its own, because the write has already replaced CTRL.enable, so the plan's three flip-flops became four (design review, row E6).
+``u_regs.enable_q`` keeps its name and its synchronizer into ``clk_core``, and now holds the enable as sent to the core. It follows ``ctrl_enable_q``, except that a rise waits while a clear is pending and its clear edge has not yet been seen on the fabric side, from the write until the copy of the round that carries the clear (``clear_sent_q`` set, and that round's acknowledge back or its request dropped). A fall is never held, so the released bound of 4 ``clk_core`` cycles for a write of 0 stands (design review, row E8). The written value must be kept apart from the one sent, because the write has already replaced CTRL.enable, so the plan's three flip-flops became four (row E6).
 
 On the core side the capture edge of a round whose ``clear_carried_q`` is 1 is the clear edge: the snapshot takes the counts as before, and each counter loads the increment of that edge. The sequencer gets this as one new input beside the core reset.
 
-``clear_carried_q`` has no reset. It changes only at a raise, while the request is low and the core has dropped its acknowledge, and stays stable until the next raise. A fabric reset drops the request at once, but a capture can still be under way in the core for up to three ``clk_core`` edges, and it must read the flag whole. The flag is therefore a qualified crossing: the core reads it only in a capture, which follows from the request synchronizer, and the existing bound of one ``clk_core`` period on every path between the clocks covers it with more than a round to spare.
+``clear_carried_q`` has no reset. It changes only at a raise, while the request is low and the core has dropped its acknowledge, and stays stable until the next raise. A fabric reset drops the request at once, but a capture can still be under way in the core for up to three ``clk_core`` edges, and it must read the flag whole. The flag is therefore a qualified crossing: the core reads it only in a capture, which follows from the request synchronizer. The existing bound of one ``clk_core`` period on every path between the clocks makes the flag settle at the counters at least one ``clk_core`` cycle before the earliest capture that reads it, which comes on the third ``clk_core`` edge after the raise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - counter clear (``clear_carried_q``)
+     - clk_fab to clk_core
+     - qualified: read only in a capture, stable from the raise to the next raise
 
 The clear falls at the copy of the round after the clearing one, so a round must carry the clear only once. ``clear_sent_q`` marks that the clear has gone out, and both flags fall at the next copy (design review, row E1). CTRL[1] returns the next value of ``clear_pending_q``, as bit 0 returns the next CTRL.enable, so a read right behind the write sees the clear (row E3).
 
 Latency
 ~~~~~~~
 
-A round of the handshake has four steps, each through a two-flop synchronizer and one edge of logic: the raise reaches the capture in 3 or 4 ``clk_core`` edges, the acknowledge reaches the copy in 3 or 4 ``clk_fab`` edges, the fall of the request reaches the fall of the acknowledge in 3 or 4 ``clk_core`` edges, and that reaches the next raise in 3 or 4 ``clk_fab`` edges. The n-th edge after an instant comes at most n periods later, so a round lasts at most 8 ``clk_core`` plus 8 ``clk_fab`` cycles (27.1 ns) and at least 4 of each (13.6 ns).
+A round of the handshake has four steps, each through a two-flop synchronizer and one edge of logic: the raise reaches the capture in 3 or 4 ``clk_core`` edges, the acknowledge reaches the copy in 3 or 4 ``clk_fab`` edges, the fall of the request reaches the fall of the acknowledge in 3 or 4 ``clk_core`` edges, and that reaches the next raise in 3 or 4 ``clk_fab`` edges. The acknowledge rises at the capture edge itself, and the request falls at the copy edge itself. The n-th edge after an instant comes at most n periods later, so a round lasts at most 8 ``clk_core`` plus 8 ``clk_fab`` cycles (27.1 ns) and at least 4 of each (13.6 ns).
 
 - Clear edge. A round whose raise coincides with W does not carry the clear, so in the worst case that round runs to its end and the next raise carries it: one round plus the 4 ``clk_core`` cycles from that raise to its capture, 12 ``clk_core`` plus 8 ``clk_fab`` cycles (30.7 ns).
-- Enable. The enable is released at the copy of the carrying round, at most 4 ``clk_fab`` cycles after the clear edge, and the synchronizer adds its usual 4 ``clk_core`` cycles: 16 ``clk_core`` plus 12 ``clk_fab`` cycles (44.2 ns).
+- Enable. A held rise is released at the copy edge of the carrying round itself, at most 4 ``clk_fab`` cycles after the clear edge, and the synchronizer adds its usual 4 ``clk_core`` cycles: 16 ``clk_core`` plus 12 ``clk_fab`` cycles (44.2 ns).
 - CTRL[1] = 0. From the clear edge, the copy of the carrying round, one more half round to the next raise, its capture and its copy take 8 ``clk_core`` plus 12 ``clk_fab`` cycles, so 20 of each from W (67.8 ns).
 - After a core reset, the core's side of the handshake starts from idle at the first edge that samples ``rst_core_n`` high, and the fabric side's acknowledge has fallen by then, since the least reset length (14.2 ns) exceeds the three ``clk_fab`` edges that it needs. The same bounds then hold from that edge.
 - After a fabric reset, the request falls at the first edge that samples the reset low, and a capture can follow for at most three ``clk_core`` edges. The next raise comes at least 4 ``clk_fab`` cycles later, so ``clear_carried_q`` is stable through any such capture.
+
+The four new flip-flops join the ``clk_fab`` chain in the register block, after the neighbour that clocks them, so that chain grows from 147 to 151 flip-flops and keeps its ends.
+
+ECO on the released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the ECO script was written, we counted on the release 1.0 final database what the change touches (``flow/eco_count.tcl``, about 10 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 final database
+   * - counter flip-flops
+     - 96 ``SDFHx1`` on 9 ``clk_core`` leaves, in x 20.7 to 42.9 um, y 189.3 to 208.4 um (north-west)
+   * - their D drivers
+     - 78 ``AO32x1``, 11 ``AND2x2``, 6 ``AO21x1``, 1 ``OA331x1``, with ``core_reset`` merged into 75 of them directly
+   * - counter cones
+     - 400 cells, 291 of them driving only counter D pins, 490 nets in and around them
+   * - cones of ``enable_q``, ``hrdata_q[0]``, ``hrdata_q[1]``
+     - 60 cells, 12 of them exclusive, 43 nets, reading 17 AHB-Lite ports
+   * - ``clk_fab`` flip-flops
+     - 147, one chain, median place (34.1, 202.4) um, next to the counters
+   * - free area, counters' box grown by 5 um
+     - 502 um², of which 36.5 um² in the busiest 10 um window (37 counter flip-flops)
+   * - setup slack at SS
+     - 101.3 ps at the counters' D pins, 689 to 819 ps in the register block
+
+Copying the counters' cones from the patched synthesis would replace 291 cells and about 490 nets to add one term. The ECO therefore keeps the counters' logic and gates the clear into each D pin: bits 1 to 31 take an AND with the inverted clear, and bit 0 takes D xor (clear and q0), which equals the event of that edge while the old logic counts. The clear itself is rebuilt from the capture's registers and ``clear_carried_q`` in two gates. The register block's changed registers are few and small, so their cones are copied from the patched synthesis, and the old cones' cells that then drive nothing are removed.
+
+The targets of the ECO follow from that count, and stand as goals of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - at most 200
+     - 96 clear gates, 3 bit-0 selects, 2 gates of the clear, about 70 copied cells, 4 flip-flops, 1 port buffer for ``ahb_hwdata[1]``, and about 20 buffers for the clear's fanout of 99 and for hold
+   * - cells removed
+     - at most 15
+     - the 12 cells exclusive to the replaced cones
+   * - cells moved or resized
+     - 0
+     - every start cell is locked
+   * - nets routed again
+     - at most 360
+     - 192 counter D nets (old and new), about 70 copied nets, about 40 nets that the copies read, and about 25 for the clear, clocks, scan enable and scan links
+
+The free area next to the counters (about 500 um² within 5 um) takes the 101 new gates of about 0.1 um² each easily, although the busiest window has little room, so some gates land a few um from their flip-flop. The counters' 101 ps of setup slack covers the added gate. Only the changed nets are routed again, and a new cell is placed at the mean of the cells on its nets before it is legalized among the locked ones.
