@@ -2,6 +2,7 @@
 CHECKS_ROOT         := $(BUILD)/$(TOP)/checks
 CHECK_FINAL_NETLIST := $(BUILD)/$(TOP)/final/final.v
 CHECK_FINAL_DEF     := $(BUILD)/$(TOP)/final/final.def
+CHECK_FINAL_SPEF    := $(BUILD)/$(TOP)/final/final.spef
 NETLIST             ?= $(if $(wildcard $(CHECK_FINAL_NETLIST)),$(CHECK_FINAL_NETLIST),$(BUILD)/$(TOP)/place/placed.v)
 SCAN_CHAIN_REPORT   ?= $(if $(filter $(CHECK_FINAL_NETLIST),$(NETLIST)),$(BUILD)/$(TOP)/cts/scan_chains.txt,$(BUILD)/$(TOP)/place/scan_chains.txt)
 SCAN_CHECK_DIR      ?= $(CHECKS_ROOT)/scan
@@ -109,13 +110,13 @@ MODEL_LIBERTY_ARGS = --liberty func_SS=$(MODEL_LIB_func_SS) --liberty func_FF=$(
   --liberty shift_SS=$(MODEL_LIB_shift_SS) --liberty shift_FF=$(MODEL_LIB_shift_FF)
 MODEL_BLOCK_LIBS_SS = $(SLOW_LIB_FILES)
 MODEL_BLOCK_LIBS_FF = $(FAST_LIB_FILES)
-MODEL_INPUTS = $(CHECK_FINAL_DEF) $(BUILD)/$(TOP)/final/final.spef $(MODEL_LIB_func_SS) $(MODEL_LIB_func_FF) \
+MODEL_INPUTS = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(MODEL_LIB_func_SS) $(MODEL_LIB_func_FF) \
   $(MODEL_LIB_shift_SS) $(MODEL_LIB_shift_FF)
 
 # $(1) mode, $(2) corner
 define model_sessions
 	$(call timed,$(MODEL_CHECK_DIR)/block_$(1)_$(2),MODEL_SIDE=block MODEL_MODE=$(1) MODEL_CORNER=$(2) \
-	  INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(BUILD)/$(TOP)/final/final.spef LIB_FILES="$(MODEL_BLOCK_LIBS_$(2))" \
+	  INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(CHECK_FINAL_SPEF) LIB_FILES="$(MODEL_BLOCK_LIBS_$(2))" \
 	  SDC_FILE=constraints/$(TOP)_$(1).sdc RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
 	  $(PNR) tests/checks/model_timing.tcl)
 	$(call timed,$(MODEL_CHECK_DIR)/model_$(1)_$(2),MODEL_SIDE=model MODEL_MODE=$(1) MODEL_CORNER=$(2) \

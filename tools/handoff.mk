@@ -6,6 +6,7 @@ HANDOFF_FINAL_DEF  := $(BUILD)/$(TOP)/final/final.def
 HANDOFF_DEF        ?= $(if $(wildcard $(HANDOFF_FINAL_DEF)),$(HANDOFF_FINAL_DEF),$(BUILD)/$(TOP)/place/placed.def)
 HANDOFF_CLOCK_TREE ?= $(if $(filter $(BUILD)/$(TOP)/place/placed.def,$(HANDOFF_DEF)),0,1)
 HANDOFF_SDC_DIR    := $(HANDOFF_WORK)/sdc
+HANDOFF_GDS        ?= $(BUILD)/$(TOP)/final/final.gds
 EXTRACTION_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
@@ -70,8 +71,8 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	  if ! head -n 1 $(HANDOFF_DIR)/$$view | grep -qF '$(HANDOFF_NOTE)'; then echo "handoff: no header in $$view"; exit 1; fi; \
 	done
 	@if [ "$(HANDOFF_DEF)" = "$(HANDOFF_FINAL_DEF)" ]; then \
-	  if [ ! -f $(BUILD)/$(TOP)/final/final.gds ]; then echo "handoff: no GDS beside the final layout"; exit 1; fi; \
-	  cp $(BUILD)/$(TOP)/final/final.gds $(HANDOFF_DIR)/$(TOP).gds; fi
+	  if [ ! -f $(HANDOFF_GDS) ]; then echo "handoff: no GDS beside the final layout"; exit 1; fi; \
+	  cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds; fi
 	@cd $(HANDOFF_DIR) && sha256sum $(TOP)* > $(abspath $(HANDOFF_WORK))/sha256sums.txt
 	@echo "$(HANDOFF_DEF)" > $(HANDOFF_WORK)/source.txt
 	@ls -l $(HANDOFF_DIR)
