@@ -8,7 +8,7 @@ ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TB_FILES := $(wildcard tb/*.sv tb/cells/*.sv)
 
 .PHONY: eco-src eco-synth eco-cones eco-layout eco-final-timing eco-gds eco-equiv-final eco-handoff eco-views \
-  eco-final-checks eco-check-scan eco-check-vt eco-xcheck eco-check-models eco-signoff-run eco-layout-all
+  eco-final-checks eco-check-scan eco-check-vt eco-xcheck eco-check-models eco-layout-all eco-count
 
 eco-src: $(ECO_SRC)/applied.txt
 $(ECO_SRC)/applied.txt: $(ECO_PATCH) $(RTL_FILES) rtl/files.f $(ECO_TB_FILES) tb/bench.f
@@ -80,7 +80,10 @@ eco-handoff: $(ECO_FINAL)/final.gds $(ECO_FINAL)/timing.txt
 
 # OWN SCRIPTS ON THE ECO LAYOUT
 eco-final-checks: $(ECO_FINAL)/final.def
-	$(MAKE) final-checks FINAL_DIR=$(ECO_FINAL)
+	$(PYTHON) tests/checks/slice_check.py --settings flow/config.mk --def $(ECO_FINAL)/final.def \
+	  --table $(SLICE_DIR)/slice_sites.csv
+	$(PYTHON) tests/checks/floorplan_check.py --settings flow/config.mk --def $(ECO_FINAL)/final.def \
+	  --scan-area $(SCAN_DIR)/scan_area.txt
 
 eco-check-scan: $(ECO_FINAL)/final.def
 	$(MAKE) check-scan NETLIST=$(ECO_FINAL)/final.v SCAN_CHAIN_REPORT=$(ECO_ROOT)/eco/scan_chains.txt \
@@ -95,3 +98,10 @@ eco-xcheck: $(ECO_SRC)/applied.txt
 eco-check-models: $(ECO_FINAL)/timing.txt
 	$(MAKE) check-models CHECK_FINAL_DEF=$(ECO_FINAL)/final.def CHECK_FINAL_SPEF=$(ECO_FINAL)/final.spef \
 	  MODEL_VIEW_DIR=$(ECO_ROOT)/handoff MODEL_CHECK_DIR=$(ECO_ROOT)/checks/models
+
+# COUNT ON THE RELEASE DATABASE
+# What the change touches, counted before the ECO script was written; the specification sets the ECO's
+# targets from it.
+eco-count: $(FINAL_DIR)/timing.txt flow/eco_count.tcl
+	$(call timed,$(ECO_ROOT)/count,INPUT_DB=$(FINAL_DIR)/final.odb INPUT_SPEF=$(FINAL_DIR)/final.spef \
+	  SCAN_CHAIN_TABLE=$(BUILD)/$(TOP)/handoff/$(TOP)_scan_chains.csv $(PNR) flow/eco_count.tcl)
