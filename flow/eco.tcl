@@ -442,13 +442,13 @@ eco_legalize
 scene_summary "after the ECO, release wires extracted"
 
 # WHAT CHANGED
-set added 0
+set added {}
 set resized {}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name]} {
-    incr added
+    lappend added $name
     continue
   }
   lassign [dict get $start $name] master x y
@@ -461,11 +461,12 @@ dict for {name entry} $start {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER* $name]} { incr gone }
 }
 set report [open $out/changes.txt w]
-foreach line [list "cells added $added" "cells removed $gone" "cells resized [llength $resized]" \
+foreach line [list "cells added [llength $added]" "cells removed $gone" "cells resized [llength $resized]" \
                 "start cells moved [llength $moved]" "nets routed again [dict size $touched]"] {
   puts $report $line
   puts "eco: $line"
 }
+foreach name $added { puts $report "added $name" }
 foreach name $removed { puts $report "removed $name" }
 foreach name $resized { puts $report "resized $name" }
 foreach name $moved { puts $report "moved $name" }
@@ -473,11 +474,14 @@ close $report
 if {[llength $moved]} { error "eco: [llength $moved] cells of the release moved, see $out/changes.txt" }
 
 # ROUTING OF THE CHANGED NETS
+set routed_again [open $out/nets_routed_again.txt w]
 foreach net [dict values $touched] {
   if {[$net isSpecial]} { continue }
+  puts $routed_again [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+close $routed_again
 global_route -end_incremental
 detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   {*}$::env(DETAILED_ROUTE_ARGS)
