@@ -6,7 +6,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early views
+.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early views eco-signoff-function \
+  eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
+  eco-drc-windows-selftest eco-picture
 
 all: layout
 
@@ -43,12 +45,27 @@ views:
 	@for view in $(VIEWS); do cp $(BUILD)/$(TOP)/handoff/$$view views/$$view; done
 	@echo "views: $(words $(VIEWS)) files from $$(cat $(BUILD)/$(TOP)/handoff/work/source.txt) copied to views/"
 
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The views that the counter clear changes are committed under views/1.1/. The others are held by the
+# sign-off to the views of release 1.0.
+ECO_VIEWS := $(TOP)_ss.lib $(TOP)_ff.lib $(TOP)_shift_ss.lib $(TOP)_shift_ff.lib $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(TOP)_scan_chains.csv
+
+eco-views:
+	@for view in $(ECO_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_eco/handoff/$$view ]; then echo "eco-views: no $(BUILD)/$(TOP)_eco/handoff/$$view, run make eco-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1.1
+	@for view in $(ECO_VIEWS); do cp $(BUILD)/$(TOP)_eco/handoff/$$view views/1.1/$$view; done
+	@echo "eco-views: $(words $(ECO_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_eco/handoff/work/source.txt) copied to views/1.1/"
+
 -include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 -include tools/gate.mk
+-include tools/eco.mk
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own, since every run empties its folder first.
@@ -61,6 +78,60 @@ signoff-run:
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep -q '^SIGNOFF PASS'
+
+# SIGN-OFF OF THE ECO 1.1
+# The patched sources are made first, since the configuration names them in the build folder.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-signoff-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/eco_function
+
+eco-signoff-run: eco-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
+	  | tee $(BUILD)/signoff/$(TOP)_eco.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_eco.log | grep -q '^SIGNOFF PASS'
+
+# PICTURE OF THE ECO
+eco-picture: doc/images/layout_eco.png
+doc/images/layout_eco.png: $(BUILD)/$(TOP)_eco/final/final.gds flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/eco_picture.py --gds $< --def $(BUILD)/$(TOP)_eco/final/final.def \
+	  --changes $(BUILD)/$(TOP)_eco/eco/changes.txt --out $@
+
+# DRC WINDOWS OF THE ECO
+# The deck reads a fifth of the die's windows in each draw. Further draws, each with its own seed and folder,
+# run side by side on the ECO layout, and the check fails unless the whole run's draw and these together read
+# every window that holds a new cell or a net routed again. The seeds were chosen so that they do.
+ECO_DRC_SEEDS  ?= 2 3 4 5 6 8 10 17
+ECO_DRC_DRAWS  ?= $(BUILD)/signoff/$(TOP)_eco $(foreach seed,$(ECO_DRC_SEEDS),$(BUILD)/signoff/$(TOP)_eco_drc_seed$(seed))
+
+eco-drc-draws: eco-src
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $$seed -j 2 --out $(BUILD)/signoff/$(TOP)_eco_drc_seed$$seed \
+	    > $(BUILD)/signoff/$(TOP)_eco_drc_seed$$seed.log 2>&1 & \
+	done; wait
+	@status=0; for seed in $(ECO_DRC_SEEDS); do \
+	  echo "seed $$seed: $$(tail -n 1 $(BUILD)/signoff/$(TOP)_eco_drc_seed$$seed.log)"; \
+	  grep -q '^SIGNOFF PARTIAL.*1 passed' $(BUILD)/signoff/$(TOP)_eco_drc_seed$$seed.log || status=1; \
+	done; exit $$status
+
+eco-drc-windows:
+	$(PYTHON) tests/checks/eco_drc_windows.py --def $(BUILD)/$(TOP)_eco/final/final.def \
+	  --changes $(BUILD)/$(TOP)_eco/eco/changes.txt --nets $(BUILD)/$(TOP)_eco/eco/nets_routed_again.txt \
+	  --draws $(ECO_DRC_DRAWS)
+
+# The check must fail with the whole run's draw alone, which reads only some of the windows, and with a
+# draw folder that holds no window.
+eco-drc-windows-selftest:
+	@mkdir -p $(BUILD)/$(TOP)_eco/checks
+	@if $(MAKE) --no-print-directory eco-drc-windows ECO_DRC_DRAWS=$(BUILD)/signoff/$(TOP)_eco \
+	  > $(BUILD)/$(TOP)_eco/checks/drc_windows_one_draw.log 2>&1; then echo "FAIL: one draw passed"; exit 1; fi
+	@grep 'windows unread' $(BUILD)/$(TOP)_eco/checks/drc_windows_one_draw.log
+	@if $(MAKE) --no-print-directory eco-drc-windows ECO_DRC_DRAWS=$(BUILD)/$(TOP)_eco/checks \
+	  > $(BUILD)/$(TOP)_eco/checks/drc_windows_no_draw.log 2>&1; then echo "FAIL: a folder with no window passed"; exit 1; fi
+	@grep 'no window GDS' $(BUILD)/$(TOP)_eco/checks/drc_windows_no_draw.log
+	@echo "pass: one draw and a folder with no window both fail"
 
 signoff-early: $(BUILD)/$(TOP)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early

@@ -21,6 +21,11 @@ step signoff-function make signoff-function
 # FOUR-STATE RESET CHECK
 step xcheck make xcheck
 
+# ECO 1.1: THE PATCH, ITS FUNCTION GROUP AND ITS RESET CHECK
+step eco-src make eco-src
+step eco-signoff-function make eco-signoff-function
+step eco-xcheck make eco-xcheck
+
 # SYNTHESIS AND EQUIVALENCE
 step synthesis make synth
 step equiv-synth make equiv-synth

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds the block from its sources to GDS, runs the sign-off command in full and the project's own
-# sign-off scripts, and exits non-zero unless every step passed and the verdict is SIGNOFF PASS.
+# Rebuilds the block from its sources to GDS, and the ECO of release 1.1 on it, runs the sign-off command in
+# full on both and the project's own sign-off scripts, and exits non-zero unless every step passed and both
+# verdicts are SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
@@ -31,5 +32,21 @@ step layout-checks make layout-checks
 step final-checks make final-checks
 step scan-shift make check-scan NETLIST="$FINAL/final.v"
 step vt-share make check-vt DEF="$FINAL/final.def"
+
+# ECO 1.1, THE COUNTER CLEAR ON THE RELEASE LAYOUT
+step eco-src make eco-src
+step eco-xcheck make eco-xcheck
+step eco-layout make eco-layout-all
+step eco-picture make eco-picture
+step eco-handoff make eco-handoff
+step eco-equiv-final make eco-equiv-final
+step eco-check-models make eco-check-models
+step eco-signoff make eco-signoff-run
+step eco-final-checks make eco-final-checks
+step eco-scan-shift make eco-check-scan
+step eco-vt-share make eco-check-vt
+step eco-drc-draws make eco-drc-draws
+step eco-drc-windows make eco-drc-windows
+step eco-drc-windows-selftest make eco-drc-windows-selftest
 
 finish signoff

@@ -5,6 +5,7 @@ set -u
 # An RTL file list may stand in for rtl/files.f, with paths relative to the checkout or absolute.
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_list=${1:-rtl/files.f}
+bench_list=${2:-tb/bench.f}
 work=${XCHECK_DIR:-build/xcheck}
 seeds=${XCHECK_SEEDS:-"1 2"}
 
@@ -24,7 +25,7 @@ if ! command -v ${simulator%% *} > /dev/null; then
   echo "xcheck: FAIL, simulator command '$simulator' not found"
   exit 2
 fi
-for list in "$rtl_list" tb/bench.f; do
+for list in "$rtl_list" "$bench_list"; do
   if [ ! -f "$list" ]; then
     echo "xcheck: FAIL, file list $list is missing"
     exit 2
@@ -33,7 +34,7 @@ done
 
 # RESET RUNS
 mkdir -p "$work" || exit 2
-cat "$rtl_list" tb/bench.f > "$work/files.f"
+cat "$rtl_list" "$bench_list" > "$work/files.f"
 status=0
 for seed in $seeds; do
   log="$work/reset_seed$seed.log"
