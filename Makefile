@@ -82,6 +82,7 @@ signoff-run:
 # SIGN-OFF OF THE ECO 1.1
 # The patched sources are made first, since the configuration names them in the build folder.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
 
 eco-signoff-function: eco-src
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -89,7 +90,7 @@ eco-signoff-function: eco-src
 
 eco-signoff-run: eco-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
 	  | tee $(BUILD)/signoff/$(TOP)_eco.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_eco.log | grep -q '^SIGNOFF PASS'
 
