@@ -89,17 +89,17 @@ The counter clear of release 1.1 changes the architecture, so its plan was revie
      - The clear falls only at the copy of the round after the clearing one, so the next raise carries the clear again and clears a second time. A y beat between the two clear edges is counted in the first read with CTRL[1] = 0 and then lost.
      - high
      - ``clear_sent_q``: a round carries the clear only once, and both flags fall at the next round's copy.
-     - bench ``test=clear_workload`` (counts checked against the events since the clear edge over several rounds after it)
+     - bench ``test=clear_traffic`` (counts checked against the events since the clear edge over several rounds after it)
    * - E2
      - CTRL = 0x3 from disabled: the enable reaches the core in 4 cycles and a pair is taken before the clear edge, up to about 23 ns later, so the batch's first pair is erased from PAIRS_IN and RANGE_ERRORS, depending on the phase.
      - high
      - The enable seen by the core does not change until the clear edge.
-     - bench ``test=clear_enable`` (CTRL = 0x3 written at every phase of the handshake, first pair counted)
+     - bench ``test=clear_traffic`` (CTRL = 0x3 written at every phase of the handshake, first pair counted)
    * - E3
      - A CTRL read right behind the clear write loads its data at the edge that sets the flag and returns CTRL[1] = 0, so firmware reads stale counts.
      - medium
      - CTRL[1] returns the next value of the flag.
-     - bench ``test=clear_readback`` (0x2 written, CTRL read back to back)
+     - bench ``test=clear`` (0x2 written, CTRL read back to back)
    * - E4
      - A fabric reset in the cycle after a raise that carries the clear: the core still captures and clears, while a cycle earlier it does not.
      - medium
@@ -114,22 +114,22 @@ The counter clear of release 1.1 changes the architecture, so its plan was revie
      - Enable held until the clear edge with the plan's three flip-flops: the write has already replaced CTRL.enable, so nothing keeps the written 1 of a CTRL = 0x3 from disabled while the enable to the core waits, and a gate on the pending flag alone would stop an enabled stream (0x3 while enabled) until the clear edge.
      - medium
      - A fourth flip-flop, ``ctrl_enable_q``, holds CTRL.enable as written, and ``enable_q`` holds the enable sent to the core.
-     - bench ``test=clear_enable`` (0x3 from disabled and from enabled, at every phase)
+     - bench ``test=clear_traffic`` (0x3 from disabled and from enabled, at every phase)
    * - E7
      - A clear written in the very edge at which CTRL[1] falls: read literally, ``clear_sent_q`` falls only "together with" ``clear_pending_q``, which stays 1, so the next round does not carry the new clear and CTRL[1] falls a round later with no second clear. Firmware then reads counts from before its own write.
      - medium
      - ``clear_sent_q`` falls at every copy at which the pending flag would fall, even where a write sets the flag again in that edge.
-     - bench ``test=clear_merge`` (a clear written at the edge at which CTRL[1] falls)
+     - bench ``test=clear`` (a clear written at the edge at which CTRL[1] falls)
    * - E8
      - Enabled block, CTRL = 0x3 and then CTRL = 0 in the next transfer: with every change of the enable held while a clear is pending, the 0 reaches the core up to about 42 ns later, against the released 4 ``clk_core`` cycles, and k beats are taken in between.
      - medium
      - Only a rise of the enable is held. A fall reaches the core within 4 cycles as released.
-     - bench ``test=clear_enable`` (0x3 then 0 from enabled)
+     - bench ``test=clear_traffic`` (0x3 then 0 from enabled)
    * - E9
      - The counts up to the clear edge are copied to the shadow registers only while CTRL[1] still reads 1, and are replaced before it falls, so a batch's closing count cannot be read while pairs stream. Events between the last read and the clear edge are counted in no read, and the last pairs' beat 3 of a batch ended by 0x2 lands in the next batch's PAIRS_OUT.
      - medium
      - No new register. The interface drops the claim about 0x2 and gives a firmware sequence for exact counts per batch: stop with CTRL = 0, wait for idle and the snapshot age, read, then start the next batch with CTRL = 0x3. A clear under traffic still loses no event from the counters.
-     - bench ``test=clear_workload`` (events since the clear edge, several rounds after it), ``test=clear`` (the sequence with idle)
+     - bench ``test=clear_traffic`` (events since the clear edge, several rounds after it), ``test=clear`` (the sequence with idle)
    * - E10
      - ``clear_carried_q`` crosses into ``clk_core`` but is missing from the crossing table, and the stated margin of "more than a round" is wrong: the bound on the path is one ``clk_core`` period.
      - low

@@ -101,6 +101,23 @@ Views
 
 ``make signoff`` writes the views again and the sign-off command compares them with the committed copies, so a committed view that falls behind the layout fails sign-off.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the counter clear, CTRL[1] (Kalix-MFE interface, section Counter clear). It was carried onto the release 1.0 layout as an ECO, so the outline, the pins and their order, the place of every cell of release 1.0 and the clock tree are those of 1.0, apart from the four new ``clk_fab`` flip-flops on existing clock leaves. At the boundary, ``ahb_hwdata[1]`` is now read, and the timing models have arcs for it.
+
+For an exact count per batch, firmware does the following.
+
+1. Write CTRL = 0 to end the batch.
+2. Poll STATUS until bit 3 (idle) reads 1, and wait 100 ns more, so that the snapshot holds the last pair.
+3. Read PAIRS_IN, PAIRS_OUT and RANGE_ERRORS, which are the batch's counts.
+4. Write CTRL = 0x3 to clear the counters and start the next batch. Its first pair is counted, because the enable reaches the core only after the clear edge.
+5. Poll CTRL until bit 1 reads 0 before reading any count of the new batch.
+
+A clear written while pairs stream loses no event from the counters, but the events between the last read and the clear edge then show in no read.
+
+The views of release 1.1 that differ from those of 1.0 are in ``views/1.1/``: the four timing models, the SDC of each mode (the reference registers of the port budgets moved with the mean clock arrival), and the scan chain table, in which chain 8 now holds 151 flip-flops. The LEF abstract and the pin table are unchanged, and ``make signoff`` holds the views of 1.1 to ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``. ``make eco-handoff`` writes them, and ``make eco-views`` copies them.
+
 What is an estimate, and what was not checked
 ---------------------------------------------
 

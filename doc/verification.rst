@@ -86,3 +86,31 @@ Known weaknesses
 - The RTL's immediate assertions are qualified by the core reset, so in an RTL run started from random values they can fire at the first edge, before the reset is sampled. The sign-off runs start from zero in RTL and judge netlists without assertions.
 - The scan shift check finds a reordered chain only where the order changes its first or last flip-flop, its length or its inversions, because the chain report lists only those and a shift cannot see two flip-flops swapped inside a chain. The planted fault swaps the first two flip-flops of a chain.
 - The floorplan check's part on signal wires below the lowest signal layer cannot fail while that layer is M1. It was seen to fail only with the settings set to M3.
+
+Counter clear (release 1.1)
+---------------------------
+
+The testbench of release 1.1 is the released one with a patch in ``eco/counter_clear.patch``, which make applies to a copy together with the RTL patch. It was written from the interface (section Counter clear) by someone other than the author of the RTL patch. The released runs are unchanged, and three runs are added, since the sign-off allows twelve in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``test=clear``
+     - a clear alone with exact counts before and after; a write and a CTRL read back to back; a write of 0 to bit 1 while a clear is pending; ERROR, IDLE and BUSY accesses with ``ahb_hwdata[1]`` set, which change nothing; eight clears in a row under traffic (merged); a clear written in the edge at which CTRL[1] falls and one edge earlier; the firmware sequence for exact counts over four batches
+   * - ``test=clear_traffic``
+     - five clears in the sustained workload, with the pair interval and latency unchanged; the clear written at 12 offsets after a fall of CTRL[1] at 4 clock phases under traffic; a y beat and a beat 3 swept edge by edge across the clear edge; CTRL = 0x3 from disabled at 12 phases with the first batch counted exactly; 0x3 then 0 from enabled; 0x2 and 0x3 from enabled
+   * - ``test=clear_reset``
+     - fabric reset (18 starts), core reset (46) and both (18), from the edge after the write to the fall of CTRL[1]; a CTRL read in the first cycle after each reset; exact counts afterwards
+
+The model keeps, for each clear request, every ``clk_core`` edge that the interface allows as its clear edge, and each counter read removes the edges that cannot explain it, one set shared by the three counters. Counters take their events at the stated edges (PAIRS_IN at y + 1, PAIRS_OUT at beat 3 + 1, RANGE_ERRORS at y + 3). A run fails on a count that no allowed edge explains, so a lost or twice-counted event fails, on CTRL[1] falling too early or late, on a rise of the enable reaching the core before the clear edge or after 16 ``clk_core`` plus 12 ``clk_fab`` cycles, and on a fall of the enable later than 4 cycles. On the release 1.0 RTL the three new runs fail, because bit 1 reads 0. Seven mutants of the patch made by hand (no enable hold, the set losing to the fall, PAIRS_OUT not cleared, the clear carried twice, CTRL[1] read from the old flag, the pending flag kept through a fabric reset, CTRL[1] falling a round early) each fail at least one run.
+
+Known weaknesses of these runs:
+
+- One sampled mutant of the patched RTL survives in the new logic: bit 27 of RANGE_ERRORS held at 0 on the branch that counts without a clear. No run can reach 2^27 range errors (8 s of simulated traffic), and the mutant changes nothing below that count.
+- A read under traffic matches any instant within the last 100 ns, so an off-by-one edge is caught for certain only by quiet or timed reads, which the runs include.
+- For a core reset while a clear is pending, the model accepts the clear before the reset, after it, or both.
+- The tests at the exact edge of the fall and the edge sweep rely on repeated trials behaving identically, which holds in zero-delay simulation. The bench checks that CTRL[1] falls at the same edge again.
+- The released runs decide from the first CTRL read after a clear write whether the block is release 1.0 or 1.1, so that ``test=ahb``, which writes CTRL = 0xffff_ffff, passes on both.
+- The unit bench of the register block tests the released module, whose ports the patch changes, and is not run on the patched copy.
