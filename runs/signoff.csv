@@ -20,3 +20,24 @@ kalix_mfe,setup_slack_ns,0.084741
 kalix_mfe,synth_cells,43823
 kalix_mfe,timed_endpoints,44043
 kalix_mfe,wire_length_um,530215
+kalix_mfe-eco,bench_cycles_per_pair,68
+kalix_mfe-eco,bench_digit_width,8
+kalix_mfe-eco,bench_latency_max_cycles,80
+kalix_mfe-eco,bench_latency_min_cycles,80
+kalix_mfe-eco,cell_area_um2,7964.54
+kalix_mfe-eco,core_area_um2,28672.7
+kalix_mfe-eco,die_area_um2,29431.9
+kalix_mfe-eco,digit_width,8
+kalix_mfe-eco,excepted_endpoints,820
+kalix_mfe-eco,exceptions,7
+kalix_mfe-eco,hold_slack_ns,0.006831
+kalix_mfe-eco,latency_over_640_per_w,0
+kalix_mfe-eco,latency_spread_cycles,0
+kalix_mfe-eco,max_delays_ns,10.8889
+kalix_mfe-eco,pair_interval_over_640_per_w,-12
+kalix_mfe-eco,period_ns,0.888889
+kalix_mfe-eco,power_mw,57.5837
+kalix_mfe-eco,setup_slack_ns,0.07281
+kalix_mfe-eco,synth_cells,42861
+kalix_mfe-eco,timed_endpoints,44059
+kalix_mfe-eco,wire_length_um,531026
