@@ -116,13 +116,13 @@ For an exact count per batch, firmware does the following.
 
 A clear written while pairs stream loses no event from the counters, but the events between the last read and the clear edge then show in no read.
 
-The views of release 1.1 that differ from those of 1.0 are in ``views/1.1/``: the four timing models, the SDC of each mode (the reference registers of the port budgets moved with the mean clock arrival), and the scan chain table, in which chain 8 now holds 151 flip-flops. The LEF abstract and the pin table are unchanged, and ``make signoff`` holds the views of 1.1 to ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``. ``make eco-handoff`` writes them, and ``make eco-views`` copies them.
+The views of release 1.1 that differ from those of 1.0 are in ``views/1.1/``: the four timing models, the SDC of each mode (the reference registers of the port budgets moved with the mean clock arrival), and the scan chain table, in which chain 8 now holds 151 flip-flops. The LEF abstract and the pin table are unchanged, and ``make signoff`` holds the views of 1.1 to ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``. ``make eco-handoff`` writes them, and ``make eco-views`` copies them. ``make eco-check-models`` times the models of 1.1 against the ECO layout in the same harness as for 1.0, and in run r09 all 42 comparisons agreed within 7.5 ps, the largest again on ``rst_fab_n``. Inside the block, setup slack at SS is +72.8 ps in release 1.1 (84.7 ps in 1.0), and hold is unchanged.
 
 What is an estimate, and what was not checked
 ---------------------------------------------
 
 - The SRAM is ``fakeram7_64x256`` with one Liberty view for all corners. Its timing carries a 10% derate each way, and its power is the view's figure plus the 4 mW at full rate that the specification counts. Power and IR drop are therefore estimates.
 - Static IR drop is computed with the block fed evenly at every M9 strap, not from the core's bumps.
-- The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the released layout read at least 224 distinct windows (record of run r08).
+- The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the release 1.0 layout read 226 distinct windows (records of runs r08 and r09). On the release 1.1 layout, nine draws read every window that holds a new cell or a net routed again (record of run r09).
 - The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the cells' pins and compares every pin with the layout database, but extracts no device. The SRAM's layout is an empty stub, taken as its LEF pins, so nothing inside the macros is checked.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.

@@ -96,3 +96,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 49,591
      - 7,950
+   * - `r09 <r09_release_1_1.rst>`_
+     - dd9029d
+     - release 1.1: the counter clear as an ECO on the 1.0 database, routed, GDS, whole sign-off of both releases and the release bars of 1.1 (PASS)
+     - +72.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 49,754
+     - 7,965
