@@ -68,7 +68,7 @@ Only the wrappers ``mfe_sram_64x256``, ``mfe_clock_gate`` and ``mfe_sync`` name 
 Arithmetic
 ----------
 
-The definition is in the interface document, section Arithmetic. The basis is v1 = (a1, −b1) and v2 = (a2, a1), with b1 = a2 − a1, and g1 and g2 are the rounded values 2^256·a1/r and 2^256·b1/r. For k < r, both halves satisfy |ki| < 0.625(a1 + a2) < 2^126.2, so they are formed mod 2^128 with bit 127 as the sign. The top window of a magnitude is then at most 0x4590, its window sum at most 0x4591, and the carry out of window 7 is 0, so eight digits are exact. A magnitude from an out-of-range scalar keeps its low 127 bits, so the top window stays below 0x8000 and the carry out is still 0.
+The definition is in the interface document, section Arithmetic. The basis is v1 = (a1, −b1) and v2 = (a2, a1), with b1 = a2 − a1, and g1 and g2 are the rounded values 2^256·a1/r and 2^256·b1/r. For k < r, both halves satisfy \|ki\| < 0.625(a1 + a2) < 2^126.2, so they are formed mod 2^128 with bit 127 as the sign. The top window of a magnitude is then at most 0x4590, its window sum at most 0x4591, and the carry out of window 7 is 0, so eight digits are exact. A magnitude from an out-of-range scalar keeps its low 127 bits, so the top window stays below 0x8000 and the carry out is still 0.
 
 βx is computed as MontMul(x, B) = x·B·2^(−nw) mod p with n = ⌈256/w⌉ and B = β·2^(nw) mod p, which equals x·β mod p. It is in Montgomery form when x is. ``mfe_pkg`` holds B and −p^(−1) mod 2^w for each width, and the model checks them against its own.
 
