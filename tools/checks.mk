@@ -108,6 +108,8 @@ MODEL_LIB_shift_SS ?= $(MODEL_VIEW_DIR)/$(TOP)_shift_ss.lib
 MODEL_LIB_shift_FF ?= $(MODEL_VIEW_DIR)/$(TOP)_shift_ff.lib
 MODEL_LIBERTY_ARGS = --liberty func_SS=$(MODEL_LIB_func_SS) --liberty func_FF=$(MODEL_LIB_func_FF) \
   --liberty shift_SS=$(MODEL_LIB_shift_SS) --liberty shift_FF=$(MODEL_LIB_shift_FF)
+MODEL_SDC_func     ?= constraints/$(TOP)_func.sdc
+MODEL_SDC_shift    ?= constraints/$(TOP)_shift.sdc
 MODEL_BLOCK_LIBS_SS = $(SLOW_LIB_FILES)
 MODEL_BLOCK_LIBS_FF = $(FAST_LIB_FILES)
 MODEL_INPUTS = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(MODEL_LIB_func_SS) $(MODEL_LIB_func_FF) \
@@ -117,12 +119,12 @@ MODEL_INPUTS = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(MODEL_LIB_func_SS) $(MOD
 define model_sessions
 	$(call timed,$(MODEL_CHECK_DIR)/block_$(1)_$(2),MODEL_SIDE=block MODEL_MODE=$(1) MODEL_CORNER=$(2) \
 	  INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(CHECK_FINAL_SPEF) LIB_FILES="$(MODEL_BLOCK_LIBS_$(2))" \
-	  SDC_FILE=constraints/$(TOP)_$(1).sdc RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
+	  SDC_FILE=$(MODEL_SDC_$(1)) RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
 	  $(PNR) tests/checks/model_timing.tcl)
 	$(call timed,$(MODEL_CHECK_DIR)/model_$(1)_$(2),MODEL_SIDE=model MODEL_MODE=$(1) MODEL_CORNER=$(2) \
 	  LIB_FILES="$(MODEL_LIB_$(1)_$(2)) $(LIBERTY_DIR)/INVBUF_LVT_$(2).lib $(MACRO_LIB)" \
 	  HARNESS_NETLIST=$(MODEL_CHECK_DIR)/harness.v HARNESS_TOP=$(TOP)_harness \
-	  REFERENCE_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt SDC_FILE=constraints/$(TOP)_$(1).sdc \
+	  REFERENCE_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt SDC_FILE=$(MODEL_SDC_$(1)) \
 	  RESULT_FILE=$(MODEL_CHECK_DIR)/model/$(1)_$(2).txt $(PNR) tests/checks/model_timing.tcl)
 endef
 

@@ -69,7 +69,7 @@ eco-layout-all: eco-layout eco-final-timing eco-gds
 
 # EQUIVALENCE OF THE ECO NETLIST WITH THE PATCHED RTL
 eco-equiv-final: $(ECO_FINAL)/final.def $(ECO_SRC)/applied.txt
-	$(MAKE) eqcheck-synth RTL_FILES="$(ECO_RTL)" EQ_NETLIST=$(ECO_FINAL)/final.v EQ_CONSTANTS=scan_en=0 \
+	$(MAKE) eqcheck-synth EQ_RTL_FILES="$(ECO_RTL)" EQ_NETLIST=$(ECO_FINAL)/final.v EQ_CONSTANTS=scan_en=0 \
 	  EQ_REMOVE_PORTS=scan_out EQ_HINTS= EQ_DIR=$(ECO_ROOT)/eqcheck_final
 
 # HAND-OFF VIEWS OF 1.1

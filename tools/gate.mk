@@ -2,7 +2,7 @@
 # CI stops the flow at placement on an unconstrained endpoint, a constraint that matches nothing, an
 # illegal macro or an unconnected supply pin. A warning of the timer while the constraints are read
 # means that a name matched nothing.
-GATE_DIR := $(BUILD)/$(TOP)/place_gate
+GATE_DIR ?= $(LAYOUT_ROOT)/place_gate
 GATE_DEF ?= $(PLACE_DIR)/placed.def
 
 .PHONY: place-gate

@@ -8,6 +8,7 @@ HANDOFF_CLOCK_TREE ?= $(if $(filter $(BUILD)/$(TOP)/place/placed.def,$(HANDOFF_D
 HANDOFF_SDC_DIR    := $(HANDOFF_WORK)/sdc
 HANDOFF_GDS        ?= $(BUILD)/$(TOP)/final/final.gds
 EXTRACTION_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_FUNC_SDC   ?= constraints/$(TOP)_func.sdc
 
 HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) $(MACRO_LIB)
@@ -18,10 +19,12 @@ HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
 # The timing views take a copy of the constraints of each mode without set_driving_cell. The model would
 # otherwise count the clock port's driving cell into every arc, and the top would read hold at the block
 # as better than it is. The copies keep their names, so that each mode's file finds the common one.
-$(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc)
+# A speed grade's functional constraints take the name of the release's, which its views carry.
+$(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc) $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@for file in constraints/$(TOP)_*.sdc; do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
+	@grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_FUNC_SDC) > $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc
 	@if grep -q set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc; then echo "set_driving_cell left in the view constraints"; exit 1; fi
 	@touch $@
 
@@ -56,7 +59,7 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	$(call timed,$(HANDOFF_WORK)/abstract,INPUT_DEF=$(HANDOFF_DEF) RESULTS_DIR=$(HANDOFF_DIR) \
 	  $(PNR) flow/handoff_abstract.tcl)
 	$(call timed,$(HANDOFF_WORK)/sdc_func,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
-	  SDC_FILE=constraints/$(TOP)_func.sdc HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
+	  SDC_FILE=$(HANDOFF_FUNC_SDC) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR) flow/handoff_sdc.tcl)
 	$(call timed,$(HANDOFF_WORK)/sdc_shift,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
 	  SDC_FILE=constraints/$(TOP)_shift.sdc HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \

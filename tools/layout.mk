@@ -1,7 +1,8 @@
-include flow/config.mk
+FLOW_SETTINGS ?= flow/config.mk
+include $(FLOW_SETTINGS)
 
 # SETTINGS
-LAYOUT_ROOT   := $(BUILD)/$(TOP)
+LAYOUT_ROOT   ?= $(BUILD)/$(TOP)
 SYNTH_NETLIST ?= $(LAYOUT_ROOT)/synth/synth.v
 SDC_FILE      ?= constraints/$(TOP)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(TOP)_shift.sdc
@@ -184,16 +185,21 @@ $(FINAL_DIR)/timing.txt: $(FINAL_DIR)/final.def flow/final_timing.tcl flow/scene
 	$(call timed,$(TIMING_DIR),INPUT_DEF=$< FINAL_DIR=$(FINAL_DIR) $(PNR) flow/final_timing.tcl)
 
 # GDS AND THE PICTURE OF THE ROUTED LAYOUT
-gds: $(FINAL_DIR)/final.gds doc/images/layout_final.png
+FINAL_PICTURE  ?= doc/images/layout_final.png
+PLACED_PICTURE ?= doc/images/layout_placed.png
+
+gds: $(FINAL_DIR)/final.gds $(FINAL_PICTURE)
 $(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def flow/gds.py $(SETTINGS_DIR)/gds.txt
 	$(call timed,$(GDS_DIR),$(PYTHON) flow/gds.py --def $< --out $@ --tech $(KLAYOUT_TECH_FILE) \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --allow-empty '$(GDS_ALLOW_EMPTY)' $(GDS_FILES))
 
-doc/images/layout_final.png: $(FINAL_DIR)/final.gds flow/layout_picture.py
+$(FINAL_PICTURE): $(FINAL_DIR)/final.gds flow/layout_picture.py
+	@mkdir -p $(@D)
 	$(PYTHON) flow/layout_picture.py --gds $< --out $@
 
-layout-picture: doc/images/layout_placed.png
-doc/images/layout_placed.png: $(PLACE_DIR)/placed.def flow/picture.py
+layout-picture: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(PLACE_DIR)/placed.def flow/picture.py
+	@mkdir -p $(@D)
 	$(PYTHON) flow/picture.py $< $@ $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # GLOBAL ROUTE AND DROP ESTIMATE
@@ -202,21 +208,23 @@ $(ROUTE_DIR)/timing_global_route.txt: $(PLACE_DIR)/placed.def flow/route_estimat
 	$(call timed,$(ROUTE_DIR),INPUT_DEF=$< $(PNR) flow/route_estimate.tcl)
 
 # CHECKS
+CHECK_SETTINGS ?= flow/config.mk
+
 layout-checks: $(PLACE_DIR)/placed.def
-	$(PYTHON) tests/checks/slice_check.py --settings flow/config.mk --def $(PLACE_DIR)/placed.def \
+	$(PYTHON) tests/checks/slice_check.py --settings $(CHECK_SETTINGS) --def $(PLACE_DIR)/placed.def \
 	  --table $(SLICE_DIR)/slice_sites.csv
-	$(PYTHON) tests/checks/floorplan_check.py --settings flow/config.mk --def $(PLACE_DIR)/placed.def \
+	$(PYTHON) tests/checks/floorplan_check.py --settings $(CHECK_SETTINGS) --def $(PLACE_DIR)/placed.def \
 	  --scan-area $(SCAN_DIR)/scan_area.txt
 
 # The same checks on the routed and filled layout, taps kept within reach of every cell.
 final-checks: $(FINAL_DIR)/final.def
-	$(PYTHON) tests/checks/slice_check.py --settings flow/config.mk --def $(FINAL_DIR)/final.def \
+	$(PYTHON) tests/checks/slice_check.py --settings $(CHECK_SETTINGS) --def $(FINAL_DIR)/final.def \
 	  --table $(SLICE_DIR)/slice_sites.csv
-	$(PYTHON) tests/checks/floorplan_check.py --settings flow/config.mk --def $(FINAL_DIR)/final.def \
+	$(PYTHON) tests/checks/floorplan_check.py --settings $(CHECK_SETTINGS) --def $(FINAL_DIR)/final.def \
 	  --scan-area $(SCAN_DIR)/scan_area.txt
 
 layout-check-selftest: $(PLACE_DIR)/placed.def
-	$(PYTHON) tests/checks/selftest.py --settings flow/config.mk --def $(PLACE_DIR)/placed.def \
+	$(PYTHON) tests/checks/selftest.py --settings $(CHECK_SETTINGS) --def $(PLACE_DIR)/placed.def \
 	  --table $(SLICE_DIR)/slice_sites.csv --scan-area $(SCAN_DIR)/scan_area.txt --work $(CHECK_DIR)
 
 # EQUIVALENCE OF THE PLACED NETLIST

@@ -46,6 +46,7 @@ $(SYNTH_DIR)/synth.v: $(RTL_FILES) $(SYNTH_FILE_LIST) $(SYNTH_SDC_FILES) tools/s
 
 EQ_DIR          ?= $(BUILD)/$(TOP)/eqcheck
 EQ_NETLIST      ?= $(SYNTH_DIR)/synth.v
+EQ_RTL_FILES    ?= $(RTL_FILES)
 EQ_HINTS        ?= $(SYNTH_DIR)/stages
 EQ_CONSTANTS    ?=
 EQ_REMOVE_PORTS ?=
@@ -57,12 +58,12 @@ EQ_PYTHON       ?= python3
 
 # eqcheck refuses paths through the build link and inputs in its own folder, so the job runs in the
 # resolved folder with its inputs in in/.
-eqcheck-synth: $(EQ_NETLIST) $(RTL_FILES) $(SYNTH_LIBS) tools/eqcheck/job.py
+eqcheck-synth: $(EQ_NETLIST) $(EQ_RTL_FILES) $(SYNTH_LIBS) tools/eqcheck/job.py
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "reference of the RTL, $(EQ_DIR)/in/reference.v"
 	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
-	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/reference.v $(EQ_RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
 	@$(EQ_PYTHON) tools/eqcheck/job.py --folder $$(realpath $(EQ_DIR)) --top $(TOP) --netlist $(EQ_NETLIST) \
 	  $(if $(EQ_HINTS),--hints $(EQ_HINTS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
