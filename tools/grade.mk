@@ -1,28 +1,21 @@
 include grade/config.mk
 
 # SOURCES OF THE GRADE
-# The grade starts from release 1.1's patched copy. Its own patch holds RTL changes alone, and like the
-# first it fails unless it applies with no offset or fuzz. An empty patch leaves the 1.1 RTL as it is.
+# The grade is release 1.1's RTL and bench, so its sources are a copy of 1.1's patched copy. Its placed timing
+# at 750 ps called for no RTL change.
 GRADE_SRC := $(GRADE_ROOT)/src
 GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 
 .PHONY: grade-src grade-synth grade-layout grade-place grade-%
 
 grade-src: $(GRADE_SRC)/applied.txt
-$(GRADE_SRC)/applied.txt: $(ECO_SRC)/applied.txt $(GRADE_PATCH)
+$(GRADE_SRC)/applied.txt: $(ECO_SRC)/applied.txt
 	@rm -rf $(GRADE_SRC)
 	@mkdir -p $(GRADE_SRC)
 	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_SRC)/
-	@if [ -s $(GRADE_PATCH) ]; then \
-	  if grep -q '^+++ .*/tb/' $(GRADE_PATCH); then echo "grade-src: FAIL, $(GRADE_PATCH) touches the bench"; exit 1; fi; \
-	  cd $(GRADE_SRC) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(GRADE_PATCH)) \
-	    > patch.log 2>&1; status=$$?; cat patch.log; \
-	  if [ $$status -ne 0 ]; then echo "grade-src: FAIL, $(GRADE_PATCH) does not apply"; exit 1; fi; \
-	  if grep -Eq 'offset|fuzz|FAILED|reversed' patch.log; then echo "grade-src: FAIL, $(GRADE_PATCH) applies only loosely"; exit 1; fi; \
-	else echo "no RTL change for the grade" > $(GRADE_SRC)/patch.log; fi
 	@sed 's|^|$(GRADE_SRC)/|' rtl/files.f > $(GRADE_SRC)/files.f
 	@sed 's|^|$(GRADE_SRC)/|' tb/bench.f > $(GRADE_SRC)/bench.f
-	@cp $(GRADE_SRC)/patch.log $@
+	@echo "copy of $(ECO_SRC)" > $@
 
 # SYNTHESIS OF THE GRADE
 GRADE_SYNTH_DIR := $(GRADE_ROOT)/synth
