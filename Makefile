@@ -8,7 +8,8 @@ SIGNOFF_RECORD ?=
 
 .PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
-  eco-drc-windows-selftest eco-picture
+  eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
+  grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest
 
 all: layout
 
@@ -59,6 +60,19 @@ eco-views:
 	@for view in $(ECO_VIEWS); do cp $(BUILD)/$(TOP)_eco/handoff/$$view views/1.1/$$view; done
 	@echo "eco-views: $(words $(ECO_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_eco/handoff/work/source.txt) copied to views/1.1/"
 
+# HAND-OFF VIEWS OF SPEED GRADE 1333
+# The grade's timing models, mode constraints and scan chain table are committed under views/1333/. Its LEF
+# and pin table are those of release 1.0, which the sign-off holds the new build to.
+GRADE_VIEWS := $(ECO_VIEWS)
+
+grade-views:
+	@for view in $(GRADE_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_1333/handoff/$$view ]; then echo "grade-views: no $(BUILD)/$(TOP)_1333/handoff/$$view, run make grade-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1333
+	@for view in $(GRADE_VIEWS); do cp $(BUILD)/$(TOP)_1333/handoff/$$view views/1333/$$view; done
+	@echo "grade-views: $(words $(GRADE_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_1333/handoff/work/source.txt) copied to views/1333/"
+
 -include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
@@ -66,6 +80,7 @@ eco-views:
 -include tools/handoff.mk
 -include tools/gate.mk
 -include tools/eco.mk
+-include tools/grade.mk
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own, since every run empties its folder first.
@@ -136,3 +151,57 @@ eco-drc-windows-selftest:
 
 signoff-early: $(BUILD)/$(TOP)/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+# SIGN-OFF OF SPEED GRADE 1333
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1333.toml
+GRADE_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+grade-signoff-function: grade-src
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/grade_function
+
+grade-signoff-early: grade-place
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)_1333/place/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/grade_early
+
+grade-signoff-run: grade-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_1333 \
+	  | tee $(BUILD)/signoff/$(TOP)_1333.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_1333.log | grep -q '^SIGNOFF PASS'
+
+# PICTURE OF THE GRADE
+grade-picture: doc/images/layout_1333.png
+doc/images/layout_1333.png: $(BUILD)/$(TOP)_1333/final/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@
+
+# DRC WINDOWS OF THE GRADE
+# Each draw of the deck reads a fifth of the die's windows. Draws with further seeds, each in its own folder,
+# run side by side on the grade's layout, and the check fails unless the whole run's draw and these together
+# read every window of the die. The seeds were chosen so that they do.
+GRADE_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12
+GRADE_DRC_JOBS  ?= 6
+GRADE_DRC_DRAWS ?= $(BUILD)/signoff/$(TOP)_1333 $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(TOP)_1333_drc_seed$(seed))
+
+grade-drc-draws: grade-src
+	@printf '%s\n' $(GRADE_DRC_SEEDS) | xargs -P $(GRADE_DRC_JOBS) -I SEED sh -c \
+	  'signoff run $(GRADE_SIGNOFF_CONFIG) --only drc --seed SEED -j 2 --out $(BUILD)/signoff/$(TOP)_1333_drc_seedSEED \
+	    > $(BUILD)/signoff/$(TOP)_1333_drc_seedSEED.log 2>&1'
+	@status=0; for seed in $(GRADE_DRC_SEEDS); do \
+	  echo "seed $$seed: $$(tail -n 1 $(BUILD)/signoff/$(TOP)_1333_drc_seed$$seed.log)"; \
+	  grep -q '^SIGNOFF PARTIAL.*1 passed' $(BUILD)/signoff/$(TOP)_1333_drc_seed$$seed.log || status=1; \
+	done; exit $$status
+
+grade-drc-windows:
+	$(PYTHON) tests/checks/eco_drc_windows.py --def $(BUILD)/$(TOP)_1333/final/final.def --all-windows \
+	  --draws $(GRADE_DRC_DRAWS)
+
+grade-drc-windows-selftest:
+	@mkdir -p $(BUILD)/$(TOP)_1333/checks
+	@if $(MAKE) --no-print-directory grade-drc-windows GRADE_DRC_DRAWS=$(BUILD)/signoff/$(TOP)_1333 \
+	  > $(BUILD)/$(TOP)_1333/checks/drc_windows_one_draw.log 2>&1; then echo "FAIL: one draw passed"; exit 1; fi
+	@grep 'windows unread' $(BUILD)/$(TOP)_1333/checks/drc_windows_one_draw.log
+	@if $(MAKE) --no-print-directory grade-drc-windows GRADE_DRC_DRAWS=$(BUILD)/$(TOP)_1333/checks \
+	  > $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log 2>&1; then echo "FAIL: a folder with no window passed"; exit 1; fi
+	@grep 'no window GDS' $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log
+	@echo "pass: one draw and a folder with no window both fail"

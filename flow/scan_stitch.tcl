@@ -96,6 +96,47 @@ proc scan::second_stage {flop} {
   return ""
 }
 
+# Where the band boundary parts a first stage from its second stage, the first stage moves into the
+# second stage's chain, just ahead of it. The flop at the near end of that chain moves the other way, so
+# that the chains keep their lengths.
+proc scan::join_synchronizers {chains first_stage_pattern} {
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    foreach flop [lindex $chains $index] {
+      if {![regexp $first_stage_pattern [string map {\\ ""} [$flop getName]]]} { continue }
+      set second [scan::second_stage $flop]
+      if {$second eq ""} { continue }
+      set other [lsearch -exact [lmap chain $chains { expr {[lsearch -exact $chain $second] >= 0} }] 1]
+      if {$other < 0 || $other == $index} { continue }
+      set chain [lindex $chains $other]
+      set held [list $flop $second]
+      foreach stage $chain {
+        if {[regexp $first_stage_pattern [string map {\\ ""} [$stage getName]]]} {
+          lappend held [scan::second_stage $stage]
+        }
+      }
+      set order $chain
+      if {$other < $index} { set order [lreverse $chain] }
+      set swap ""
+      foreach candidate $order {
+        if {$candidate ni $held && ![regexp $first_stage_pattern [string map {\\ ""} [$candidate getName]]]} {
+          set swap $candidate
+          break
+        }
+      }
+      if {$swap eq ""} { error "scan: no flop to trade for [$flop getName]" }
+      set chain [lsearch -all -inline -not -exact $chain $swap]
+      lset chains $other [linsert $chain [lsearch -exact $chain $second] $flop]
+      set home [lsearch -all -inline -not -exact [lindex $chains $index] $flop]
+      if {$other > $index} {
+        lset chains $index [linsert $home end $swap]
+      } else {
+        lset chains $index [linsert $home 0 $swap]
+      }
+    }
+  }
+  return $chains
+}
+
 proc scan::order_synchronizers {chain first_stage_pattern} {
   foreach flop $chain {
     if {![regexp $first_stage_pattern [string map {\\ ""} [$flop getName]]]} { continue }
@@ -196,8 +237,11 @@ proc scan::stitch {core_chains first_stage_pattern report_file} {
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [scan::order_synchronizers [scan::serpentine [lrange $core $first $last]] $first_stage_pattern]
+    lappend chains [scan::serpentine [lrange $core $first $last]]
   }
+  set chains [lmap chain [scan::join_synchronizers $chains $first_stage_pattern] {
+    scan::order_synchronizers $chain $first_stage_pattern
+  }]
   lappend chains [scan::order_synchronizers [scan::serpentine [dict get $domains clk_fab]] $first_stage_pattern]
 
   # Tie-offs from the scan swap go, then each chain is wired from its scan_in to its scan_out.
@@ -357,8 +401,11 @@ proc scan::restitch_by_leaf {core_chains first_stage_pattern report_file} {
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $count / $core_chains}]
     set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [scan::order_synchronizers [lrange $order $first $last] $first_stage_pattern]
+    lappend chains [lrange $order $first $last]
   }
+  set chains [lmap chain [scan::join_synchronizers $chains $first_stage_pattern] {
+    scan::order_synchronizers $chain $first_stage_pattern
+  }]
   lappend chains [scan::order_synchronizers [scan::order_by_leaf [dict get $domains clk_fab]] $first_stage_pattern]
 
   # Every SI leaves its net first, so that a buffer that fed scan inputs alone can be found and removed.

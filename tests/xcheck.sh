@@ -8,6 +8,7 @@ rtl_list=${1:-rtl/files.f}
 bench_list=${2:-tb/bench.f}
 work=${XCHECK_DIR:-build/xcheck}
 seeds=${XCHECK_SEEDS:-"1 2"}
+plusargs=${XCHECK_PLUSARGS:-}
 
 # FOUR-STATE SIMULATOR
 # The command takes a file list (-f), a top (--top), a seed (--seed) and plusargs, and runs
@@ -38,7 +39,7 @@ cat "$rtl_list" "$bench_list" > "$work/files.f"
 status=0
 for seed in $seeds; do
   log="$work/reset_seed$seed.log"
-  timeout 600 $simulator -f "$work/files.f" --top kalix_mfe_tb --seed "$seed" +test=reset +seed="$seed" > "$log" 2>&1
+  timeout 600 $simulator -f "$work/files.f" --top kalix_mfe_tb --seed "$seed" +test=reset +seed="$seed" $plusargs > "$log" 2>&1
   code=$?
   last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
   unknown=$(grep -c 'unknown after the' "$log")

@@ -121,10 +121,21 @@ def read_windows(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--changes", required=True)
-    parser.add_argument("--nets", required=True)
+    parser.add_argument("--changes")
+    parser.add_argument("--nets")
+    parser.add_argument("--all-windows", action="store_true", help="every window of the die, not only the ECO's")
     parser.add_argument("--draws", nargs="+", required=True, help="sign-off output folders of DRC draws")
     args = parser.parse_args()
+
+    if args.all_windows:
+        text = open(args.def_path).read()
+        columns, rows = set_tiles(text, def_units(text))
+        print("deck windows: %d x %d of %.3f x %.3f um" % (columns, rows, TILE[0], TILE[1]))
+        targets = {(ix, iy): {"window"} for ix in range(columns) for iy in range(rows)}
+        judge(targets, args.draws, "of the die")
+        return
+    if not args.changes or not args.nets:
+        raise SystemExit("eco drc windows: FAIL, --changes and --nets are needed without --all-windows")
 
     added = set()
     for line in open(args.changes):
@@ -138,13 +149,18 @@ def main():
     targets = touched_windows(args.def_path, added, nets)
     print("windows holding a new cell or a net routed again: %d (%d cells, %d nets)" % (
         len(targets), len(added), len(nets)))
+    judge(targets, args.draws, "touched by the ECO")
+
+
+# JUDGEMENT
+def judge(targets, draws, kind):
     read = set()
-    for folder in args.draws:
+    for folder in draws:
         windows = read_windows(folder)
         new = windows & set(targets) - read
         read |= windows
-        print("%s: %d windows read, %d of them touched by the ECO, %d not read before" % (
-            folder, len(windows), len(windows & set(targets)), len(new)))
+        print("%s: %d windows read, %d of them %s, %d not read before" % (
+            folder, len(windows), len(windows & set(targets)), kind, len(new)))
     unread = sorted(set(targets) - read)
     for ix, iy in sorted(targets):
         state = "read" if (ix, iy) in read else "UNREAD"
