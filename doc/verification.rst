@@ -102,9 +102,11 @@ The testbench of release 1.1 is the released one with a patch in ``eco/counter_c
    * - ``test=clear_traffic``
      - five clears in the sustained workload, with the pair interval and latency unchanged; the clear written at 12 offsets after a fall of CTRL[1] at 4 clock phases under traffic; a y beat and a beat 3 swept edge by edge across the clear edge; CTRL = 0x3 from disabled at 12 phases with the first batch counted exactly; 0x3 then 0 from enabled; 0x2 and 0x3 from enabled
    * - ``test=clear_reset``
-     - fabric reset (18 starts), core reset (46) and both (18), from the edge after the write to the fall of CTRL[1]; a CTRL read in the first cycle after each reset; exact counts afterwards
+     - fabric reset, core reset and both, started at each edge from the edge after the write to the fall of CTRL[1] (15, 38 and 15 starts at 888.889 ps); a CTRL read in the first cycle after each reset; exact counts afterwards
 
 The model keeps, for each clear request, every ``clk_core`` edge that the interface allows as its clear edge, and each counter read removes the edges that cannot explain it, one set shared by the three counters. Counters take their events at the stated edges (PAIRS_IN at y + 1, PAIRS_OUT at beat 3 + 1, RANGE_ERRORS at y + 3). A run fails on a count that no allowed edge explains, so a lost or twice-counted event fails, on CTRL[1] falling too early or late, on a rise of the enable reaching the core before the clear edge or after 16 ``clk_core`` plus 12 ``clk_fab`` cycles, and on a fall of the enable later than 4 cycles. On the release 1.0 RTL the three new runs fail, because bit 1 reads 0. Seven mutants of the patch made by hand (no enable hold, the set losing to the fall, PAIRS_OUT not cleared, the clear carried twice, CTRL[1] read from the old flag, the pending flag kept through a fabric reset, CTRL[1] falling a round early) each fail at least one run.
+
+The trials of ``test=clear_traffic`` and ``test=clear_reset`` take their timing from the clocks that the run is given. Each trial waits until the bench has recorded the release of both resets, and then places its clear write where the first pair of the sweep, taken 5 ``clk_core`` cycles after the enable and its y beat 2 edges later, still leaves room for the latency and the sweep. The sweep runs to the first offset past the latest allowed clear edge (12 ``clk_core`` plus 8 ``clk_fab`` cycles), and the reset trials wait for the fall of CTRL[1] up to its bound of 20 plus 20 cycles, counted in ``clk_fab`` edges. The trial also fails if one of its y beats is not taken at its planned edge. The first version of the bench had these figures fixed for 1.125 GHz, and at 750 ps its trial ran from a stale reset edge, so that its timed writes fell in the past (design review, row G6). All twelve runs pass at 888.889 ps and at 750 ps, and the three clear runs fail on the release 1.0 RTL at both clocks.
 
 Known weaknesses of these runs:
 
