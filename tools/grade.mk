@@ -90,14 +90,25 @@ grade-check-models:
 grade-checks: grade-check-scan grade-check-vt grade-xcheck grade-check-models
 
 # RECORD OF THE PLACED LAYOUT
-# Every setup endpoint under 0 ps by class and unit, and the cells on paths within 50 ps of the clock.
+# Every setup endpoint under 0 ps by class and unit, the cells on paths within 50 ps of the clock, and the
+# worst slack of each path class of the budget.
 GRADE_RECORD_NEAR_PS ?= 50
 
 .PHONY: grade-record grade-check-scan-placed
-grade-record: grade-place flow/timing_record.tcl
+grade-record: grade-place flow/timing_record.tcl flow/class_slack.tcl
 	$(call timed,$(GRADE_ROOT)/record_place,INPUT_DEF=$(GRADE_ROOT)/place/placed.def SDC_FILE=$(GRADE_SDC) \
 	  NEAR_PS=$(GRADE_RECORD_NEAR_PS) RECORD_CLOCK_TREE=0 RECORD_LABEL=placed $(PNR) flow/timing_record.tcl)
-	@cat $(GRADE_ROOT)/record_place/record.txt
+	$(call timed,$(GRADE_ROOT)/classes_place,INPUT_DEF=$(GRADE_ROOT)/place/placed.def SDC_FILE=$(GRADE_SDC) \
+	  RECORD_CLOCK_TREE=0 RECORD_LABEL=placed $(PNR) flow/class_slack.tcl)
+	@cat $(GRADE_ROOT)/record_place/record.txt $(GRADE_ROOT)/classes_place/classes.txt
+
+# The same classes on the routed layout, with its extracted wires and the clock tree.
+.PHONY: grade-classes
+grade-classes: grade-final-timing flow/class_slack.tcl
+	$(call timed,$(GRADE_ROOT)/classes_final,INPUT_DEF=$(GRADE_ROOT)/final/final.def \
+	  INPUT_SPEF=$(GRADE_ROOT)/final/final.spef SDC_FILE=$(GRADE_SDC) RECORD_CLOCK_TREE=1 \
+	  RECORD_LABEL=routed $(PNR) flow/class_slack.tcl)
+	@cat $(GRADE_ROOT)/classes_final/classes.txt
 
 grade-check-scan-placed:
 	$(MAKE) check-scan NETLIST=$(GRADE_ROOT)/place/placed.v SCAN_CHAIN_REPORT=$(GRADE_ROOT)/place/scan_chains.txt \
