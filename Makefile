@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: all ci signoff signoff-run model-check unit xcheck signoff-function signoff-early views eco-signoff-function \
+.PHONY: all ci signoff signoff-run model-check unit eco-unit xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest
@@ -27,6 +27,10 @@ model-check:
 # UNIT BENCHES
 unit:
 	UNIT_DIR=$(BUILD)/unit bash tests/unit/run.sh
+
+# Release 1.1's register block and status synchronizer, patched
+eco-unit: eco-src
+	UNIT_DIR=$(BUILD)/unit_eco UNIT_LISTS="tests/unit/eco/*.f" bash tests/unit/run.sh
 
 # FOUR-STATE RESET CHECK
 xcheck:

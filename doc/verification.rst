@@ -44,6 +44,8 @@ Unit benches
 
 ``make unit`` runs the six benches in ``tests/unit/``: both engines against wide-arithmetic references (2,000 random operands below the modulus, 200 full-width ones and the edge values, starts in the done cycle, resets in mid-operation, a stopped clock), the memory wrapper's priority, holding and forwarding cases, the clock gate's glitch-free gating, every reset in every phase of the snapshot handshake, and the AHB-Lite slave. The engine benches were also run at w = 6 to 12 with private copies of the package, which ``make unit`` does not repeat.
 
+``make eco-unit`` runs the register block and status synchronizer benches of release 1.1 in ``tests/unit/eco/`` on the patched copies of both modules. They keep every released check that still holds and add the clear at these modules' ports: CTRL[1] set and read back at once, a write of 0 to bit 1, ERROR, IDLE and BUSY accesses, the held rise of the enable and the fall that is never held, merged clears and a clear set in the edge of the fall, and fabric resets with a clear pending (register block); and the carried flag loaded only at a raise and stable until the next, the sent flag, the clear edge and the copy that carries it, and both resets started in each of 45 ``clk_core`` cycles from the carrying raise (status synchronizer). Each bench fails unless every directed case is reached. Seven faulty copies of the patched modules (the rise not held, CTRL[1] kept through a fabric reset, the set losing to the fall, the flag loaded at every edge, the clear carried twice, the done flag raised at the raise, and the flag reset by the fabric reset) each failed a bench. The benches read the status synchronizer's internal names, and a clear edge after a fabric reset occurs only once in the pass run.
+
 Own checks
 ----------
 
@@ -115,4 +117,3 @@ Known weaknesses of these runs:
 - For a core reset while a clear is pending, the model accepts the clear before the reset, after it, or both.
 - The tests at the exact edge of the fall and the edge sweep rely on repeated trials behaving identically, which holds in zero-delay simulation. The bench checks that CTRL[1] falls at the same edge again.
 - The released runs decide from the first CTRL read after a clear write whether the block is release 1.0 or 1.1, so that ``test=ahb``, which writes CTRL = 0xffff_ffff, passes on both.
-- The unit bench of the register block tests the released module, whose ports the patch changes, and is not run on the patched copy.

@@ -25,6 +25,12 @@ step xcheck make xcheck
 step eco-src make eco-src
 step eco-signoff-function make eco-signoff-function
 step eco-xcheck make eco-xcheck
+step eco-unit make eco-unit
+
+# SPEED GRADE 1333: ITS FUNCTION GROUP AT 750 PS AND ITS RESET CHECK
+step grade-src make grade-src
+step grade-signoff-function make grade-signoff-function
+step grade-xcheck make grade-xcheck
 
 # SYNTHESIS AND EQUIVALENCE
 step synthesis make synth
@@ -42,5 +48,14 @@ step vt-share make check-vt
 step vt-share-selftest make check-vt-selftest
 step equiv-placed make equiv-placed
 step signoff-early make signoff-early
+
+# SPEED GRADE 1333 THROUGH PLACEMENT
+step grade-synthesis make grade-synth
+step grade-place make grade-place
+step grade-place-gate make grade-place-gate
+step grade-layout-checks make grade-layout-checks
+step grade-scan-shift make grade-check-scan-placed
+step grade-equiv-placed make grade-equiv-placed
+step grade-signoff-early make grade-signoff-early
 
 finish ci
