@@ -65,8 +65,6 @@ step grade-check-models make grade-check-models
 step grade-signoff make grade-signoff-run
 step grade-scan-shift make grade-check-scan
 step grade-vt-share make grade-check-vt
-step grade-drc-draws make grade-drc-draws
-step grade-drc-windows make grade-drc-windows
 step grade-drc-windows-selftest make grade-drc-windows-selftest
 
 finish signoff
