@@ -142,3 +142,48 @@ The counter clear of release 1.1 changes the architecture, so its plan was revie
      - the ECO's goals in its sign-off run
 
 The same reading found points that a testbench writer would have had to guess, and the interface and specification now state them: the edges at which each counter counts its event, that the acknowledge rises at the capture edge and the request falls at the copy edge, the edge that releases a held enable, which clear the counts run from after a core reset during a pending clear, the earliest clear edge, a write cut by a fabric reset, the enable of a merged write, the place of the new flip-flops in the ``clk_fab`` chain and its new length, and that CTRL[1] can read 1 for a whole core reset.
+
+
+Speed grade 1333
+----------------
+
+Speed grade 1333 changes the clock of the architecture, so its plan was reviewed in the same way, against the requirements and the whole plan with its section on the grade. Rows G1 to G5 come from that review. Row G6 comes from a trial run of the release 1.1 bench at 750 ps on the 1.1 RTL, made before the grade's limits were locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Figures that mix the two clocks were kept as derived at 888.889 ps. At 750 ps a ``clk_fab`` cycle is 3.33 ``clk_core`` cycles, not 2.81, so the 16 cycles of ``rst_core_n`` last 12 ns instead of 14.2 ns, the clear's bounds in ns change, and each ``clk_core`` synchronizer stage has 139 ps less to resolve and samples 18.5% more often. A least length derived against ``clk_fab`` time can then end before a handshake has cleared.
+     - medium
+     - Each reset's least length, the clear's bounds and the synchronizers' MTBF are derived again at 750 ps in the specification, and the interface states them for the grade.
+     - bench ``test=reset`` and ``test=clear_reset`` at 750 ps with the grade's least lengths, alone and together and in each cycle of a snapshot transfer; the MTBF figures of the interface, section Speed grade 1333
+   * - G2
+     - Splitting the endomorphism's final addition over one more cycle lengthens its 67-cycle loop to 68, which moves the pacing of the y beat and ``in_ready`` by a cycle. The plan also gave the interval as both 67 and 68 cycles.
+     - medium
+     - The interval is the 68 cycles that release 1.0 measures. Had the final addition needed another cycle, it would have moved into a result register after the loop, overlapping the next pair. Placed and routed timing at 750 ps needed no RTL change (r10, r11), so the loop and its 67 cycles are those of release 1.1.
+     - bench ``test=workload`` at 750 ps, which must give 68 cycles a pair and a latency of 80 for every pair, and ``test=spacing`` at 750 ps
+   * - G3
+     - Port paths need about 13% from the block, not 7 to 8%. The east stall's part inside the block must fall from about 422 to 368 ps, and about 90 ps of it is wire across the die. Every 1.0 endpoint under +139 ps fails at 750 ps, not only the five classes named.
+     - medium
+     - The budget is built from every 1.0 endpoint under +139 ps, and the record of the placed layout counts the failing endpoints by class. The east stall was to be restructured first, with the next ``in_ready`` formed for both values of ``out_ready`` and ``out_ready`` selecting at the register. The record found no endpoint under 0 ps, the east stall at +79.5 ps placed and +67.8 ps routed, so no RTL change was made.
+     - placed timing at 750 ps, with the count of failing endpoints by class in its run record; the ``slack`` check of ``kalix_mfe_1333``
+   * - G4
+     - The two copies of the digit register have the same input, gate and reset, so synthesis can merge them back into one that drives all 256 columns, and equivalence still passes.
+     - low
+     - Both copies would be kept in the RTL and in the synthesis settings, placed at the centres of their halves (slices 64 and 192), and counted by the placement check. The decomposition loop met 750 ps with one digit register (+58.6 ps placed, +46.0 ps routed), so the register was not duplicated.
+     - no copy exists, so nothing can be merged; the equivalence of every netlist of the grade with its RTL
+   * - G5
+     - The estimate of 0.9% static drop scaled the figures of release 1.0, whose 35.8 mW of macro power disagrees with 5 × 4 mW.
+     - low
+     - Static IR drop is measured on the grade's routed layout, with 4.74 mW for each SRAM and the cell power of the sustained workload at 750 ps.
+     - the ``power`` and ``ir`` checks of ``kalix_mfe_1333``
+   * - G6
+     - Bench ``test=clear_traffic`` of release 1.1 fails at 750 ps on the 1.1 RTL, because its timed writes are scheduled for the clock ratio of 1.125 GHz ("the trial's clear ended its data phase at clk_fab edge 126 of the trial, not 40", "15 timed writes missed their clk_fab edge"). Every other run passes.
+     - high
+     - The trial is timed from the clocks that it is given, in the bench part of the 1.1 patch. The RTL hunks of the patch do not change.
+     - bench ``test=clear``, ``test=clear_traffic`` and ``test=clear_reset`` passing at 888.889 ps and at 750 ps

@@ -118,6 +118,76 @@ A clear written while pairs stream loses no event from the counters, but the eve
 
 The views of release 1.1 that differ from those of 1.0 are in ``views/1.1/``: the four timing models, the SDC of each mode (the reference registers of the port budgets moved with the mean clock arrival), and the scan chain table, in which chain 8 now holds 151 flip-flops. The LEF abstract and the pin table are unchanged, and ``make signoff`` holds the views of 1.1 to ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``. ``make eco-handoff`` writes them, and ``make eco-views`` copies them. ``make eco-check-models`` times the models of 1.1 against the ECO layout in the same harness as for 1.0, and in run r09 all 42 comparisons agreed within 7.5 ps, the largest again on ``rst_fab_n``. Inside the block, setup slack at SS is +72.8 ps in release 1.1 (84.7 ps in 1.0), and hold is unchanged.
 
+Speed grade 1333
+----------------
+
+Speed grade 1333 is the function of release 1.1 implemented again for ``clk_core`` at 1.333 GHz (750 ps), for the MSM core's next revision (Kalix-MFE specification, section Speed grade 1333). It drops into the site of releases 1.0 and 1.1. The outline, the LEF abstract, the pins and their order are those of release 1.0, and every port behaves in cycles as in release 1.1.
+
+The only change for the MSM core is the clock. ``clk_core`` runs at 750 ps, and ``clk_fab`` stays at 400 MHz. The port budgets stay in ns and count from the mean clock arrival as above: 400 ps on the west stream and ``rst_core_n``, 355 ps on the east stream, and 1.25 ns on AHB-Lite and ``rst_fab_n``. The path from ``rst_core_n`` to the ``clk_fab`` synchronizer is bounded by one ``clk_core`` period, now 750 ps.
+
+Both resets keep their least lengths in cycles, which at 750 ps are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - at 750 ps and 400 MHz
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - 12.0 ns
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles
+     - 10 ns
+
+The bounds of the counter clear keep their cycles and become shorter in ns (Kalix-MFE interface, section Speed grade 1333):
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the write
+     - release 1.1
+     - speed grade 1333
+   * - clear edge
+     - 30.7 ns
+     - 29.0 ns
+   * - enable of the same write reaches the core
+     - 44.2 ns
+     - 42.0 ns
+   * - CTRL[1] reads 0
+     - 67.8 ns
+     - 65.0 ns
+
+The firmware of release 1.1 and the bucket engine's schedule are unchanged in cycles. Beat 0 of every pair leaves L = 80 ``clk_core`` cycles after its y beat, now 60 ns, and the block takes a y beat at most every 68 cycles, now 51 ns. The firmware sequence for exact counts per batch stands as written, with its wait of 100 ns, and a time-out taken from the bounds of release 1.1 still covers the grade, since every bound is shorter.
+
+The views of the grade are in a folder of their own, ``views/1333/``, beside the views of release 1.0 in ``views/`` and those of release 1.1 in ``views/1.1/``. It holds the four timing models, the SDC of each mode and the scan chain table, all of which follow the grade's own layout. The LEF abstract and the pin table are those of release 1.0, ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``, and the grade's sign-off holds its build to them. The GDS, the netlist and the SPEF stay in the grade's build folder and are not committed.
+
+The figures that the core needs from the grade's layout, beside those of the releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - released
+     - speed grade 1333 (r12)
+   * - power on the sustained workload
+     - 57.6 mW at 1.125 GHz (r09)
+     - 68.5 mW at 1.333 GHz, with 4.74 mW for each SRAM
+   * - the block's static drop on VDD and VSS
+     - 0.73% and 0.64% (r09)
+     - 0.82% and 1.51%
+   * - clock insertion of the timing models at SS, sharpest edge
+     - 224 to 287 ps on ``clk_core``, 146 to 153 ps on ``clk_fab`` (r07)
+     - 167 to 253 ps on ``clk_core``, 140 to 149 ps on ``clk_fab`` (104 to 158 ps and 91 to 98 ps at FF)
+   * - timing models against the block
+     - 42 comparisons within 7.5 ps (r09)
+     - 42 comparisons within 3.1 ps
+   * - setup slack inside the block at SS
+     - +72.8 ps (r09)
+     - +17.1 ps
+
+The core's grid must keep its own drop within 3% less the block's share on each rail, which for the grade is 1.51% on VSS. The grade's clock insertion is lower than that of the releases, so a core that balanced its tree to release 1.0's models must balance it again to the grade's.
+
 What is an estimate, and what was not checked
 ---------------------------------------------
 

@@ -275,3 +275,78 @@ Both resets are synchronous: each is sampled at the rising edges of its own cloc
 During ``rst_fab_n`` the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low, and the master must hold ``ahb_htrans`` at IDLE: ``rst_fab_n`` is the HRESETn of the whole AHB-Lite segment, master included. A transfer whose address phase falls in the first cycle after the reset ends is taken as usual. A core reset alone does not disturb the AHB-Lite slave. A pair cut by a core reset is lost, and the east side sees at most the beats that had left, so it must drop a pair that ends before beat 3 (``out_digits[66:65]`` starts again at 0).
 
 Both resets may be asserted together, and in any cycle of a snapshot transfer between the clocks. Both least lengths cover a start from any state of the flip-flops.
+
+Speed grade 1333
+----------------
+
+Speed grade 1333 is release 1.1 implemented again for ``clk_core`` at 750 ps (1.333 GHz). ``clk_fab`` stays at 2.5 ns (400 MHz), and the ports and the register map are those of release 1.1, CTRL[1] included. Every behaviour above that is stated in cycles of one clock holds unchanged in those cycles. P is 68 and L is 80 for every pair, so beat 0 leaves 60 ns after the y beat, and with the west side always valid and the east side always ready one pair is accepted every 51 ns. A write of CTRL.enable still reaches the core within 4 ``clk_core`` cycles, which is now 3.0 ns.
+
+Figures that mix the two clocks are derived again in the specification (Kalix-MFE specification, section Speed grade 1333), because a ``clk_fab`` cycle is now 3.33 ``clk_core`` cycles instead of 2.81. None of their lengths or bounds in cycles changes, and the tables below give them in ns.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - least length
+     - at 750 ps and 400 MHz
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles
+     - 12.0 ns
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles
+     - 10 ns
+
+What each reset clears, and when ``in_ready``, ``out_valid`` and STATUS[0] follow it, is as in the section Resets. After a fabric reset the core takes no k beat from 5 ``clk_core`` cycles (3.75 ns) after the first edge that samples ``rst_fab_n`` low.
+
+Bounds of the counter clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - after W
+     - at most
+     - at 400 MHz and 1.333 GHz
+   * - clear edge
+     - 12 ``clk_core`` cycles plus 8 ``clk_fab`` cycles
+     - 29.0 ns
+   * - enable of the same write reaches the core
+     - 16 ``clk_core`` cycles plus 12 ``clk_fab`` cycles
+     - 42.0 ns
+   * - CTRL[1] reads 0
+     - 20 ``clk_core`` cycles plus 20 ``clk_fab`` cycles
+     - 65.0 ns
+
+A clear that was pending at a fabric reset, if it is performed, is performed no later than 3 ``clk_core`` cycles (2.25 ns) after the first edge that samples ``rst_fab_n`` low. The earliest clear edge and every other rule of the section Counter clear stand as stated. Each snapshot read still returns a value that the core held within the last 100 ns, so the firmware's wait of 100 ns after STATUS[3] reads 1 stands as well.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Each stage of a ``clk_core`` synchronizer has 139 ps less to resolve and samples 18.5% more often. The ``clk_fab`` synchronizers keep their period, and the snapshot acknowledge toggles about 4% more often because a handshake round is shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - MTBF, release 1.1 at 888.889 ps
+     - MTBF, speed grade 1333 at 750 ps
+   * - CTRL.enable
+     - clk_core
+     - not yet computed
+     - not yet computed
+   * - snapshot request
+     - clk_core
+     - not yet computed
+     - not yet computed
+   * - snapshot acknowledge
+     - clk_fab
+     - not yet computed
+     - not yet computed
+   * - core reset flag
+     - clk_fab
+     - not yet computed
+     - not yet computed

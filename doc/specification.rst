@@ -484,3 +484,320 @@ The targets of the ECO follow from that count, and stand as goals of its sign-of
      - 192 counter D nets (old and new), about 70 copied nets, about 40 nets that the copies read, and about 25 for the clear, clocks, scan enable and scan links
 
 The free area next to the counters (about 500 um² within 5 um) takes the 101 new gates of about 0.1 um² each easily, although the busiest window has little room, so some gates land a few um from their flip-flop. The counters' 101 ps of setup slack covers the added gate. Only the changed nets are routed again, and a new cell is placed at the mean of the cells on its nets before it is legalized among the locked ones.
+
+Speed grade 1333
+----------------
+
+The next revision of the MSM core runs its loader and bucket engine at 1.333 GHz. Speed grade 1333 is the function of release 1.1 implemented again with ``clk_core`` at 750 ps instead of 888.889 ps, 18.5% faster, so that the block drops into the same site. Releases 1.0 and 1.1 stay as they are and still rebuild and sign off.
+
+For a drop-in, the grade keeps:
+
+- the outline of release 1.0 (140.076 × 210.114 um), its LEF abstract and its pin table,
+- every port's behaviour in cycles, with the pair interval of 68 cycles and the latency of 80 cycles for every pair that release 1.0 measures, and the register map with CTRL[1],
+- every other limit of this specification: SS 0.63 V 100 C with 5% OCV, 27 ps of setup uncertainty on ``clk_core`` and 75 ps on ``clk_fab``, hold with 8 ps at SS and FF and 6 ps of margin at FF, ``clk_fab`` at 400 MHz, scan shift at 100 MHz, static IR drop within 3% per rail, SLVT at most 25% of cells, and signals on M1 to M7.
+
+The sources are the copy of release 1.1 (the RTL with ``eco/counter_clear.patch``) and, where placed timing calls for it, a second patch of the RTL alone, which make applies to a copy of its own. Each change in that patch answers a path in a placed-timing report of the grade. The testbench is that of release 1.1, with its clear runs timed from the clocks they are given (design review, row G6), and it runs at 750 ps. The grade has its own sign-off configuration, ``kalix_mfe_1333``, and its own build folder. Its constraints are ``constraints/kalix_mfe_1333_func.sdc``, the functional constraints of release 1.0 with ``core_period`` set to 750, and the shift constraints of release 1.0. The bound of one ``clk_core`` period on every path between the clocks therefore becomes 750 ps.
+
+Budget at 750 ps
+~~~~~~~~~~~~~~~~
+
+A path inside ``clk_core`` loses 138.9 ps (888.889 − 750) of its budget, so every endpoint of the 1.0 layout with less than +138.9 ps of setup slack fails at 750 ps as it stands. The uncertainty of 27 ps stays, so a path may now take 723 ps from its clock edge to its setup instead of 861.9 ps. A path that takes t ps at 888.889 ps, with t = 888.889 − 27 − slack, must become (t − 723) / t faster.
+
+Ports keep their outside budgets in ns, because these are the neighbours' clock-to-output and wire delays, which do not shrink with the clock. The block's own share of a port path is the period less the outside budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the block
+     - inside at 888.889 ps
+     - inside at 750 ps
+   * - ``in_data``, ``in_valid``, ``rst_core_n``, ``in_ready``
+     - 400 ps
+     - 888.889 − 400 − 27 = 462 ps
+     - 750 − 400 − 27 = 323 ps
+   * - ``out_data``, ``out_digits``, ``out_valid``, ``out_ready``
+     - 355 ps
+     - 888.889 − 355 − 27 = 507 ps
+     - 750 − 355 − 27 = 368 ps
+   * - AHB-Lite, ``rst_fab_n``
+     - 1.25 ns
+     - 2.5 − 1.25 − 0.075 = 1.175 ns
+     - 1.175 ns
+   * - every port in shift
+     - 3 ns
+     - 7 ns
+     - 7 ns
+
+These shares are before OCV. The late derate of 5% applies to the cells and wires inside the block, so their underated delay must stay below about 308 ps (323 / 1.05) on the west side and 350 ps (368 / 1.05) on the east side. A port path loses the same 138.9 ps as an internal one, but out of 462 or 507 ps rather than 862 ps, so a port path near its limit must become faster by a larger fraction.
+
+The paths of the 1.0 layout that fail or come close at 750 ps are below. The internal classes are the five worst paths of the 1.0 sign-off (record of run r07), the counters come from the count on the 1.0 final database and from release 1.1 (r09), and the port groups from the timing models check of r08 (the block's figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - slack at 888.889 ps
+     - slack at 750 ps as built
+     - needed
+   * - phase-4 sign-magnitude step (``u_decompose.v2_q`` to ``result_q``)
+     - +84.7 ps
+     - −54.2 ps
+     - 7.0% (777.2 to 723 ps)
+   * - phase-4 three-term sum (``lane1_digits_q`` to ``v2_q``)
+     - +85.4 ps
+     - −53.5 ps
+     - 6.9% (776.5 to 723 ps)
+   * - decomposition loop (``digit_q`` to ``acc_sum_q``)
+     - +89.5 ps
+     - −49.4 ps
+     - 6.4% (772.4 to 723 ps)
+   * - endomorphism final addition (``operand_q`` to ``operand_q``)
+     - +90.1 ps
+     - −48.8 ps
+     - 6.3% (771.8 to 723 ps)
+   * - counters' increment as the ECO built it (release 1.1)
+     - +72.8 ps
+     - −66.1 ps
+     - 8.4% (789.1 to 723 ps)
+   * - counters' increment in the 1.0 netlist
+     - +101.3 ps
+     - −37.6 ps
+     - 4.9% (760.6 to 723 ps)
+   * - east stall (``out_ready`` to ``u_input.ready_q``)
+     - +89.3 ps
+     - −49.6 ps
+     - 12% inside the block (418 to 368 ps)
+   * - west inputs to the west stream register
+     - +132.9 ps
+     - −6.0 ps
+     - 1.8% inside the block (329 to 323 ps)
+   * - ``rst_core_n`` to the ``clk_fab`` synchronizer, bounded by one ``clk_core`` period
+     - +140.6 ps
+     - +1.7 ps
+     - no margin left
+   * - ``rst_core_n`` to ``core_reset``
+     - +228.5 ps
+     - +89.6 ps
+     -
+   * - ``in_ready``
+     - +240.2 ps
+     - +101.3 ps
+     -
+   * - east outputs
+     - +278.0 ps
+     - +139.1 ps
+     -
+
+Internal paths must become 6.3 to 7.0% faster, and 8.4% for the counters as the ECO left them. The east stall needs more. Its part inside the block is 507 − 89.3 = 418 ps (422 ps if it is taken at the worst 1.0 slack of +84.7 ps, within which the five classes lie), against 368 ps, which is 12 to 13%. About 90 ps of it is the wire across the die from ``out_ready`` on the east edge to the register behind ``in_ready`` on the west edge, which neither Vt nor sizing changes much. The cells must then lose 50 to 54 ps of their 328 to 332 ps, 15 to 16%. The west inputs miss by 6 ps, and part of their delay is the hold padding of about two delay cells on each ``in_data`` bit (section Hold). The path from ``rst_core_n`` to the ``clk_fab`` synchronizer crosses the die from the south centre to the register block at the north centre, and its bound falls with the period, so it keeps only 1.7 ps.
+
+The table names classes, not every endpoint. The budget is built from every 1.0 endpoint under +138.9 ps, and placed timing at 750 ps gives their count by class.
+
+Means, in order
+~~~~~~~~~~~~~~~
+
+We plan to use the following means in this order, and to take each only where placed timing at 750 ps shows that the one before it is not enough. No change may move any port by a cycle.
+
+1. Synthesis and placement at 750 ps. A fresh synthesis of the 1.1 RTL builds the clear into the counters' logic and does not carry the ECO's extra gate on each bit, so the counters start from the 4.9% of the 1.0 netlist rather than the 8.4% of release 1.1. The outline is fixed, and the floorplan check allows the scan netlist's starting utilization 0.5 point above 53%, about 143 um² of cells, so the cell area that synthesis adds at 750 ps is read before placement.
+2. Vt. SLVT is 2.7% of the cells in release 1.0, and the cap of 25% is about 12,400 of 49,600 cells. At placement we first count the cells on paths within 50 ps of the clock, by unit. If the decomposition and endomorphism strips together would need more than the cap, the RTL changes below come before any more SLVT.
+3. RTL changes, in this order:
+
+   - The east stall, first, because Vt cannot speed up its wire. The west side forms the next ``in_ready`` both for ``out_ready`` = 0 and for ``out_ready`` = 1, and ``out_ready`` selects between the two at the register. Only a multiplexer then follows the wire across the die, and ``in_ready`` keeps its cycles.
+   - The sign-magnitude step of phase 4 over one more cycle. C_dec becomes 63 at w = 8, still within ENDO_CYCLES = 67, so P does not move. The D write request moves from T + 65 to T + 66, six cycles before the output stage's first read at T + 72.
+   - A copy of the digit register for each half of the decomposition strip, which halves the broadcast of the loop. Each copy is placed at the centre of its half (slices 64 and 192). Synthesis merges equal registers unless told not to, so both copies are kept in the RTL and in the synthesis settings, and the placement check counts two (design review, row G4).
+   - A result register for the endomorphism's final addition. The addition cannot take another cycle inside the loop, because the loop's 67 cycles set P (design review, row G2). It moves into a register of its own after the loop, which overlaps the first cycles of the next pair. The E write request then comes one cycle later, at T + 71, or T + 72 after a moved X read. The output stage reads E at T + L − 8 = T + 72 at the earliest, and a read takes a write request to its slot in the same cycle (section Memories), so the first output beat does not move. The result register may therefore add one cycle to the E write, and no more.
+
+4. The clock tree. Skew on the loop registers is read before useful skew is tried, and only a skew that the project's own script measures is counted.
+
+Hold is set by the clock tree and the FF corner, not by the period. Faster SLVT cells on short paths will add hold buffers, for which the 53% outline has room.
+
+Resets at 750 ps
+~~~~~~~~~~~~~~~~
+
+We number the ``clk_core`` edges that sample ``rst_core_n`` low 1 to 16, so edge 17 is the first that samples it high. ``core_reset`` is registered, so a capture and a rise of the acknowledge can still come at edge 1, the acknowledge clears at edge 2, and the request synchronizer is held in reset up to edge 17.
+
+- The clock gates open and every flip-flop behind them resets within three cycles, as at 888.889 ps.
+- The core reset flag reaches the fabric side within three ``clk_fab`` edges, 7.5 ns. ``rst_core_n`` is low for 16 × 750 ps = 12.0 ns, which leaves 4.5 ns (6.7 ns at 888.889 ps).
+- The fabric side's acknowledge must be down before the core leaves reset. The acknowledge clears at edge 2, and the fabric synchronizer shows it low within three ``clk_fab`` edges, 7.5 ns. Edge 17 comes 15 × 750 ps = 11.25 ns after edge 2, which leaves 3.75 ns (5.8 ns at 888.889 ps).
+- No capture may follow the reset while the fabric side is still copying the last one. That copy comes within four ``clk_fab`` edges of the acknowledge's rise (section Latency, which counts a metastable first stage), 10 ns after edge 1 at the latest. The request synchronizer samples again at edges 18 and 19, so the earliest new capture is edge 20, 19 × 750 ps = 14.25 ns after edge 1, which leaves 4.25 ns (6.9 ns at 888.889 ps).
+
+The tightest of these is the acknowledge, which needs (N − 1) × 750 ps > 7.5 ns, so N ≥ 12. The least length of ``rst_core_n`` stays 16 ``clk_core`` cycles, 12.0 ns at 750 ps, with four cycles of margin.
+
+For ``rst_fab_n``, the register block and the fabric side of the handshake reset at the first ``clk_fab`` edge that samples it low. The request is low from that edge until the first edge that samples the reset high, which raises it again, so for 4 × 2.5 = 10 ns. The core must drop its acknowledge before the fabric's acknowledge synchronizer, held in reset until then, samples it again at that edge. A capture can still follow for three ``clk_core`` edges after the request falls, and the acknowledge is down by the fourth, 4 × 750 ps = 3.0 ns (3.6 ns at 888.889 ps), which leaves 7.0 ns. The least length of ``rst_fab_n`` stays 4 ``clk_fab`` cycles, 10 ns.
+
+Counter clear at 750 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every step of the section Latency counts edges of one clock at a time, and the n-th edge after an instant comes at most n periods later at any ratio of the clocks, so the bounds in cycles stand. A round lasts at most 8 × 750 ps + 8 × 2.5 ns = 26.0 ns (27.1 ns at 888.889 ps) and at least 4 × 750 ps + 4 × 2.5 ns = 13.0 ns (13.6 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - after W, at most
+     - cycles
+     - at 888.889 ps
+     - at 750 ps
+   * - clear edge
+     - 12 ``clk_core`` plus 8 ``clk_fab``
+     - 30.7 ns
+     - 9.0 + 20.0 = 29.0 ns
+   * - enable of the same write reaches the core
+     - 16 ``clk_core`` plus 12 ``clk_fab``
+     - 44.2 ns
+     - 12.0 + 30.0 = 42.0 ns
+   * - CTRL[1] reads 0
+     - 20 ``clk_core`` plus 20 ``clk_fab``
+     - 67.8 ns
+     - 15.0 + 50.0 = 65.0 ns
+
+The steps that compare times of the two clocks were checked again at 750 ps.
+
+- After a core reset the bounds count from edge 17, because the fabric side's acknowledge has fallen by then. The section Latency compares the least reset length of 14.2 ns with the three ``clk_fab`` edges that the acknowledge needs. At 750 ps the comparison is 11.25 ns from edge 2 to edge 17 against 7.5 ns (previous section), and it still holds.
+- ``clear_carried_q`` is a qualified crossing whose margin comes from the bound on paths between the clocks. In the grade's constraints that bound is 750 ps, so the flag settles at the counters within 750 ps of the raise. The earliest capture that reads it is the third ``clk_core`` edge after the raise, at least 2 × 750 ps = 1.5 ns later, so the flag is still stable at least one ``clk_core`` cycle before it. The margin holds because the bound follows the period. With the 1.0 bound of 888.889 ps it would be 611 ps, less than a cycle.
+- After a fabric reset a capture can follow for three ``clk_core`` edges, 2.25 ns, while the next raise comes 10 ns after the request fell, so ``clear_carried_q`` is stable through that capture. A pending clear, if performed, is performed within those 2.25 ns.
+- Outside a core reset, a snapshot is copied within four ``clk_fab`` edges of its capture (10 ns), and the next copy comes at most one round (26.0 ns) later. A read therefore takes a value at most 36 ns old at the edge of its address phase (37.1 ns at 888.889 ps), within the 100 ns that the interface states, so the firmware's wait of 100 ns stands.
+
+None of the steps of the 1.0 and 1.1 arguments fails at 750 ps, and no length or bound in cycles changes.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+Four two-flop synchronizers cross between the clocks (section Resets and crossings). At 750 ps they change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - resolution time per stage
+     - sampling
+     - input toggles
+   * - CTRL.enable
+     - clk_core
+     - 138.9 ps less
+     - 18.5% more often
+     - with CTRL writes, as before
+   * - snapshot request
+     - clk_core
+     - 138.9 ps less
+     - 18.5% more often
+     - twice a round, up to 4.3% more often (27.1 / 26.0)
+   * - snapshot acknowledge
+     - clk_fab
+     - unchanged
+     - unchanged
+     - twice a round, up to 4.3% more often
+   * - core reset flag
+     - clk_fab
+     - unchanged
+     - unchanged
+     - with core resets, as before
+
+The MTBF of a synchronizer falls exponentially with the resolution time it loses and in proportion to its sampling and toggle rates, so the two ``clk_core`` synchronizers lose by far the most. The MTBF of each synchronizer at both periods has not been computed yet. The interface document (section Speed grade 1333, Synchronizers) will give it.
+
+Power and static IR drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification counts 4 mW for each SRAM at full rate. Scaled to the clock that is 4 × 1.333 / 1.125 = 4.74 mW per macro, 23.7 mW for the five.
+
+Release 1.0 reports 57.6 mW at 1.125 GHz on the sustained workload, 35.8 mW of it in the macros (r07 and r08). Five macros at 4 mW would be 20 mW, so the macro figure also holds the Liberty view's own power, and the two figures do not agree. Scaled with the clock, release 1.0 would give about 68 mW and a static drop of 0.87% (0.73% × 1.185), before the SLVT leakage and the extra buffers of the grade. Such a scaling would carry the disagreement into the grade, so static IR drop is measured again on the grade's routed layout, with 4.74 mW for each SRAM and the cell power of the sustained workload run at 750 ps. The block is one level, so the whole 3% per rail is its own.
+
+Results
+~~~~~~~
+
+Synthesis at 750 ps and placement met the clock with ideal clocks (r10). The record of the placed layout found no setup endpoint under 0 ps and four within 50 ps, whose paths hold 58 cells, against an SLVT cap of 11,745. The routed layout met 750 ps after repair on the tree and the global routes (r11), so none of the four RTL changes was taken and the grade's RTL is release 1.1's. The table gives the worst slack of each class of the budget in the placed record (r10, ideal clocks) and on the routed, extracted layout (r11). No endpoint of any class is under 0 ps at either point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path class
+     - slack at 750 ps from the 1.0 layout
+     - placed (r10)
+     - routed (r11)
+   * - phase-4 sign-magnitude step
+     - −54.2 ps
+     - +46.7 ps
+     - +90.6 ps
+   * - phase-4 three-term sum
+     - −53.5 ps
+     - +53.0 ps
+     - +66.4 ps
+   * - decomposition loop
+     - −49.4 ps
+     - +58.6 ps
+     - +46.0 ps
+   * - endomorphism final addition
+     - −48.8 ps
+     - +57.1 ps
+     - +64.3 ps
+   * - counters' increment
+     - −37.6 ps (1.0 netlist)
+     - +52.7 ps
+     - +77.9 ps
+   * - output stage
+     -
+     - +43.0 ps
+     - +16.7 ps
+   * - east stall
+     - −49.6 ps
+     - +79.5 ps
+     - +67.8 ps
+   * - west inputs
+     - −6.0 ps
+     - +88.8 ps
+     - +71.9 ps
+   * - ``rst_core_n``, the ``clk_fab`` synchronizer included
+     - +1.7 ps
+     - +153.0 ps
+     - +8.6 ps
+
+A fresh synthesis at 750 ps is what closes the gap: it maps the loops and the phase-4 steps for the shorter clock, with 2,897 SLVT cells against 1,867 at 888.889 ps, and repair after the tree takes SLVT to 11.9% of the placed cells, half the cap. The east stall's wire stays, but its cells are faster. The sign-off's worst setup path is ``rst_core_n`` into the ``clk_fab`` synchronizer of the core reset flag (+17.1 ps, r12), whose bound of one ``clk_core`` period between the clocks shrinks with the clock and whose wire crosses the die from the south centre to the register block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL change
+     - taken
+     - reason
+   * - east stall, ``in_ready`` selected by ``out_ready`` at the register
+     - no
+     - +79.5 ps placed, +67.8 ps routed
+   * - phase-4 sign-magnitude step over one more cycle
+     - no
+     - +46.7 ps placed, +90.6 ps routed
+   * - two copies of the digit register
+     - no
+     - decomposition loop +58.6 ps placed, +46.0 ps routed
+   * - result register of the endomorphism
+     - no
+     - +57.1 ps placed, +64.3 ps routed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - speed grade 1333 (r12)
+   * - setup slack, func at SS
+     - not negative at 750 ps
+     - +17.1 ps
+   * - hold slack at FF and SS
+     - 6 ps of margin at FF
+     - +6.7 ps at FF, +24.8 ps at SS
+   * - pair interval and latency, bench workload at 750 ps
+     - 68 and 80 cycles for every pair
+     - 68 and 80
+   * - SLVT share
+     - at most 25% of cells
+     - 11.9%
+   * - starting utilization, placed and routed cells
+     - 53% within 0.5 point
+     - 52.96%, 49,945 cells of 8,032 um²
+   * - power on the sustained workload, macros at 4.74 mW
+     -
+     - 68.5 mW, 42.3 mW of it in the macros
+   * - static IR drop on VDD and VSS
+     - within 3% per rail
+     - 0.82% and 1.51%
+
+The 42.3 mW of the macros is what the sign-off's power check gives the five SRAMs from their single Liberty view and the 4.74 mW of the limits. It is more than 5 × 4.74 mW, as the 35.8 mW of release 1.0 was more than 5 × 4 mW, so the power and drop figures remain estimates (G5). The drop on VSS is more than twice that of release 1.0 (0.64%), with its worst point at a trunk buffer of the ``clk_core`` tree beside the east SRAMs.

@@ -106,3 +106,23 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 49,754
      - 7,965
+   * - `r10 <r10_grade_first_placement.rst>`_
+     - e3c3140
+     - speed grade 1333: synthesis and placement at 750 ps, with the record of the placed layout
+     - +43.0
+     - 0
+     - not timed
+     -
+     - not run
+     - 46,980
+     - 7,404 at the floorplan
+   * - `r11 <r11_grade_first_layout.rst>`_
+     - e3c3140
+     - speed grade 1333: three routed layouts, the first two failing the floorplan check on the scan chains; slack, electrical and clock checks of the sign-off on the first
+     - +16.7
+     - 0
+     - +8.2
+     - 0
+     - not run
+     - 49,945
+     - 8,032
