@@ -325,7 +325,7 @@ A clear that was pending at a fabric reset, if it is performed, is performed no 
 Synchronizers
 ~~~~~~~~~~~~~
 
-Each stage of a ``clk_core`` synchronizer has 139 ps less to resolve and samples 18.5% more often. The ``clk_fab`` synchronizers keep their period, and the snapshot acknowledge toggles about 4% more often because a handshake round is shorter.
+Each stage of a ``clk_core`` synchronizer has 139 ps less to resolve and samples 18.5% more often, which divides its MTBF by about 1.4 × 10^5. The ``clk_fab`` synchronizers keep their period, and the snapshot acknowledge toggles about 4% more often because a handshake round is shorter.
 
 .. list-table::
    :header-rows: 1
@@ -336,17 +336,19 @@ Each stage of a ``clk_core`` synchronizer has 139 ps less to resolve and samples
      - MTBF, speed grade 1333 at 750 ps
    * - CTRL.enable
      - clk_core
-     - not yet computed
-     - not yet computed
+     - 7.0e14 years
+     - 5.1e9 years
    * - snapshot request
      - clk_core
-     - not yet computed
-     - not yet computed
+     - 1.9e15 years
+     - 1.3e10 years
    * - snapshot acknowledge
      - clk_fab
-     - not yet computed
-     - not yet computed
+     - 9.9e73 years
+     - 9.5e73 years
    * - core reset flag
      - clk_fab
-     - not yet computed
-     - not yet computed
+     - 1.1e74 years
+     - 9.3e73 years
+
+The figures are at the highest toggle rate that the design allows on each input, at SS, 0.63 V and 100 C, from a simulation of the synchronizer's flip-flop (Kalix-MFE specification, section Speed grade 1333). The lowest, that of CTRL.enable at 750 ps, is 2.3 × 10^9 years with a heavier load between the stages.

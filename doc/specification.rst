@@ -693,7 +693,49 @@ Four two-flop synchronizers cross between the clocks (section Resets and crossin
      - unchanged
      - with core resets, as before
 
-The MTBF of a synchronizer falls exponentially with the resolution time it loses and in proportion to its sampling and toggle rates, so the two ``clk_core`` synchronizers lose by far the most. The MTBF of each synchronizer at both periods has not been computed yet. The interface document (section Speed grade 1333, Synchronizers) will give it.
+The MTBF of a synchronizer is exp(t_r / τ) / (T_w · f_clk · f_data), so it falls exponentially with the resolution time it loses and in proportion to its sampling and toggle rates, and the two ``clk_core`` synchronizers lose by far the most. ``make mtbf`` (``analysis/mtbf/``) finds τ and T_w for the synchronizers' flip-flop, ``SDFHx1_ASAP7_75t_L``, at SS, 0.63 V and 100 C, from 405 simulations of the kit's transistor netlist with its SS models. The data edge is moved towards the balance point of the first stage, and τ and the intercept come from a fit of clock-to-QN against the log of the offset over 10^-16 to 10^-14 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - τ
+     - T_w
+   * - D rising, 1.5 fF between the stages, clock slew 40 ps
+     - 12.03 ps
+     - 4.71 ps
+   * - D falling
+     - 11.90 ps
+     - 5.35 ps
+   * - 4 fF between the stages
+     - 11.93 ps
+     - 5.69 ps
+   * - clock slew 20 ps
+     - 12.11 ps
+     - 5.36 ps
+
+τ moves by about 1% over the cases, and T_w counts the side that keeps the old value as wide as the capture side, which halves the MTBF. The resolution time is the period less the second stage's setup (15.4 or 24.8 ps), the first stage's clock-to-QN (71.1 or 71.8 ps) and 5 ps for the placed wire: 787 ps at 888.889 ps and 648 ps at 750 ps for a ``clk_core`` stage, and 2,398 ps for a ``clk_fab`` stage. The toggle rates are the highest the design allows: 400 MHz for CTRL.enable, which AHB-Lite can write in every cycle, one toggle per half round for the request and the acknowledge, and two in 17 ``clk_core`` cycles for the core reset flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - MTBF at 888.889 ps
+     - MTBF at 750 ps
+   * - CTRL.enable
+     - 7.0 × 10^14 years
+     - 5.1 × 10^9 years
+   * - snapshot request
+     - 1.9 × 10^15 years
+     - 1.3 × 10^10 years
+   * - snapshot acknowledge
+     - 9.9 × 10^73 years
+     - 9.5 × 10^73 years
+   * - core reset flag
+     - 1.1 × 10^74 years
+     - 9.3 × 10^73 years
+
+The ``clk_core`` synchronizers lose a factor of about 1.4 × 10^5, and the lowest figure, CTRL.enable at 750 ps, is 2.3 × 10^9 years in the case with 4 fF between the stages. The local slope of the fit still rises slowly towards the balance point, and a τ 2% above the fit would lower that figure by a factor of 2.9. The clock uncertainty would lower each ``clk_core`` figure by a factor of about 9 if all of it were jitter. Supply noise, other corners and local variation were not simulated. Two flip-flops still give more than 10^9 years at 750 ps, so the grade keeps its synchronizers as they are.
 
 Power and static IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~~
