@@ -596,7 +596,7 @@ The table names classes, not every endpoint. The budget is built from every 1.0 
 Means, in order
 ~~~~~~~~~~~~~~~
 
-We plan to use the following means in this order, and to take each only where placed timing at 750 ps shows that the one before it is not enough. No change may move any port by a cycle.
+The grade was planned to use the following means in this order, each only where placed timing at 750 ps showed that the one before it was not enough. No change may move any port by a cycle. The first means was enough (section Results).
 
 1. Synthesis and placement at 750 ps. A fresh synthesis of the 1.1 RTL builds the clear into the counters' logic and does not carry the ECO's extra gate on each bit, so the counters start from the 4.9% of the 1.0 netlist rather than the 8.4% of release 1.1. The outline is fixed, and the floorplan check allows the scan netlist's starting utilization 0.5 point above 53%, about 143 um² of cells, so the cell area that synthesis adds at 750 ps is read before placement.
 2. Vt. SLVT is 2.7% of the cells in release 1.0, and the cap of 25% is about 12,400 of 49,600 cells. At placement we first count the cells on paths within 50 ps of the clock, by unit. If the decomposition and endomorphism strips together would need more than the cap, the RTL changes below come before any more SLVT.
@@ -609,7 +609,7 @@ We plan to use the following means in this order, and to take each only where pl
 
 4. The clock tree. Skew on the loop registers is read before useful skew is tried, and only a skew that the project's own script measures is counted.
 
-Hold is set by the clock tree and the FF corner, not by the period. Faster SLVT cells on short paths will add hold buffers, for which the 53% outline has room.
+Hold is set by the clock tree and the FF corner, not by the period. Faster SLVT cells on short paths add hold buffers, for which the 53% outline has room (1,642 in the grade against 1,264 in release 1.0).
 
 Resets at 750 ps
 ~~~~~~~~~~~~~~~~
@@ -792,6 +792,8 @@ Synthesis at 750 ps and placement met the clock with ideal clocks (r10). The rec
      - +1.7 ps
      - +153.0 ps
      - +8.6 ps
+
+The Vt plan is that of release 1.0. Synthesis and every repair may use LVT and SLVT cells for logic, while flip-flops, latches, clock gates and clock buffers stay LVT, and the Vt check fails above 25% of the cells. No cells were swapped to SLVT by hand or by a separate step, and 11.9% of the routed cells are SLVT. No useful skew was used. The tree is built with the settings of release 1.0, a skew bound of 30 ps included, and the loops met 750 ps with it, so no skew was measured on the loop registers for that purpose.
 
 A fresh synthesis at 750 ps is what closes the gap: it maps the loops and the phase-4 steps for the shorter clock, with 2,897 SLVT cells against 1,867 at 888.889 ps, and repair after the tree takes SLVT to 11.9% of the placed cells, half the cap. The east stall's wire stays, but its cells are faster. The sign-off's worst setup path is ``rst_core_n`` into the ``clk_fab`` synchronizer of the core reset flag (+17.1 ps, r12), whose bound of one ``clk_core`` period between the clocks shrinks with the clock and whose wire crosses the die from the south centre to the register block.
 
