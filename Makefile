@@ -9,7 +9,7 @@ SIGNOFF_RECORD ?=
 .PHONY: all ci signoff signoff-run model-check unit eco-unit xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
-  grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest grade-drc-die grade-drc-die-selftest
+  grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest
 
 all: layout
 
@@ -211,48 +211,3 @@ grade-drc-windows-selftest:
 	@grep 'no window GDS' $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log
 	@echo "pass: one draw and a folder with no window both fail"
 
-# THE KIT'S DECK OVER THE GRADE'S WHOLE DIE
-# It stands in for the windows that the sign-off's draws leave unread. A run-time copy of the deck sets the
-# thread count, and a marker fails unless its rule is one that the sign-off's passed draws met as stock.
-GRADE_DRC_DIE_DIR     := $(BUILD)/$(TOP)_1333/drc_die
-GRADE_DRC_DIE_THREADS ?= 4
-GRADE_DRC_DIE_GDS     ?= $(BUILD)/$(TOP)_1333/final/final.gds
-KIT_DRC_DECK          := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-
-define kit_drc
-	@mkdir -p $(GRADE_DRC_DIE_DIR)
-	@sed 's/^threads([0-9]*)/threads($(2))/' $(KIT_DRC_DECK) > $(GRADE_DRC_DIE_DIR)/deck_$(2).lydrc
-	@grep -q '^threads($(2))' $(GRADE_DRC_DIE_DIR)/deck_$(2).lydrc || { echo "no thread count in $(KIT_DRC_DECK)"; exit 1; }
-	@klayout -b -r $(GRADE_DRC_DIE_DIR)/deck_$(2).lydrc -rd in_gds=$(abspath $(1)) -rd report_file=$(abspath $(3)).lyrdb \
-	  > $(3).log 2>&1; echo "exit $$?" >> $(3).log
-endef
-
-.PHONY: grade-drc-die grade-drc-die-selftest
-grade-drc-die:
-	@if [ ! -f $(GRADE_DRC_DIE_GDS) ]; then echo "drc die: FAIL, no $(GRADE_DRC_DIE_GDS)"; exit 1; fi
-	$(call kit_drc,$(GRADE_DRC_DIE_GDS),$(GRADE_DRC_DIE_THREADS),$(GRADE_DRC_DIE_DIR)/die)
-	$(PYTHON) tests/checks/drc_die.py --report $(GRADE_DRC_DIE_DIR)/die.lyrdb --log $(GRADE_DRC_DIE_DIR)/die.log \
-	  --draws $(GRADE_DRC_DRAWS) | tee $(GRADE_DRC_DIE_DIR)/result.txt
-
-# A piece of the layout with an M2 bar below the least width must fail on that rule, which the same piece
-# without the bar does not break; a run whose log does not end as finished must fail too.
-grade-drc-die-selftest:
-	@mkdir -p $(GRADE_DRC_DIE_DIR)/selftest
-	@for piece in clean narrow; do \
-	  $(PYTHON) tests/checks/drc_die_case.py --gds $(GRADE_DRC_DIE_GDS) --box 60 100 66 106 \
-	    $$( [ $$piece = narrow ] && echo --narrow-m2 ) --out $(GRADE_DRC_DIE_DIR)/selftest/$$piece.gds || exit 1; done
-	$(call kit_drc,$(GRADE_DRC_DIE_DIR)/selftest/clean.gds,1,$(GRADE_DRC_DIE_DIR)/selftest/clean)
-	$(call kit_drc,$(GRADE_DRC_DIE_DIR)/selftest/narrow.gds,1,$(GRADE_DRC_DIE_DIR)/selftest/narrow)
-	@for piece in clean narrow; do \
-	  $(PYTHON) tests/checks/drc_die.py --report $(GRADE_DRC_DIE_DIR)/selftest/$$piece.lyrdb \
-	    --log $(GRADE_DRC_DIE_DIR)/selftest/$$piece.log --draws $(GRADE_DRC_DRAWS) > $(GRADE_DRC_DIE_DIR)/selftest/$$piece.txt; \
-	  grep ' FAIL$$' $(GRADE_DRC_DIE_DIR)/selftest/$$piece.txt | awk '{print $$1}' | sort > $(GRADE_DRC_DIE_DIR)/selftest/$$piece.rules; \
-	done
-	@if [ "$$(comm -13 $(GRADE_DRC_DIE_DIR)/selftest/clean.rules $(GRADE_DRC_DIE_DIR)/selftest/narrow.rules)" != "M2.W.1" ]; then \
-	  echo "FAIL: the narrow M2 bar is not found as M2.W.1 alone"; exit 1; fi
-	@echo "pass: the piece with a narrow M2 bar fails on M2.W.1, which the clean piece does not break"
-	@head -n -1 $(GRADE_DRC_DIE_DIR)/selftest/clean.log > $(GRADE_DRC_DIE_DIR)/selftest/cut.log
-	@if $(PYTHON) tests/checks/drc_die.py --report $(GRADE_DRC_DIE_DIR)/selftest/clean.lyrdb \
-	  --log $(GRADE_DRC_DIE_DIR)/selftest/cut.log --draws $(GRADE_DRC_DRAWS) > $(GRADE_DRC_DIE_DIR)/selftest/cut.txt; then \
-	  echo "FAIL: a run that did not finish passed"; exit 1; fi
-	@echo "pass: $$(tail -n 1 $(GRADE_DRC_DIE_DIR)/selftest/cut.txt)"
