@@ -184,7 +184,7 @@ doc/images/layout_1333.png: $(BUILD)/$(TOP)_1333/final/final.gds flow/layout_pic
 # Each draw of the deck reads a fifth of the die's windows. Draws with further seeds, each in its own folder,
 # run side by side on the grade's layout, and the check fails unless the whole run's draw and these together
 # read every window of the die. The seeds were chosen so that they do.
-GRADE_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12
+GRADE_DRC_SEEDS ?= 2 3 8 14 21 49 64 22 87 37 91 30 41
 GRADE_DRC_JOBS  ?= 6
 GRADE_DRC_DRAWS ?= $(BUILD)/signoff/$(TOP)_1333 $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(TOP)_1333_drc_seed$(seed))
 

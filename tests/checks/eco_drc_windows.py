@@ -14,14 +14,14 @@ TILE = [WINDOW_UM, WINDOW_UM]
 def def_units(text):
     match = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     if not match:
-        raise SystemExit("eco drc windows: FAIL, no UNITS in the DEF")
+        raise SystemExit("drc windows: FAIL, no UNITS in the DEF")
     return float(match.group(1))
 
 
 def set_tiles(text, units):
     match = re.search(r"^\s*DIEAREA\s+\(\s*0\s+0\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)\s*;", text, re.M)
     if not match:
-        raise SystemExit("eco drc windows: FAIL, no DIEAREA from the origin in the DEF")
+        raise SystemExit("drc windows: FAIL, no DIEAREA from the origin in the DEF")
     width, height = float(match.group(1)) / units, float(match.group(2)) / units
     columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
     TILE[0], TILE[1] = width / columns, height / rows
@@ -61,7 +61,7 @@ def touched_windows(def_path, added, nets):
             windows.setdefault(window_of(x, y), set()).add("cell " + name)
             placed += 1
     if placed != len(added):
-        raise SystemExit("eco drc windows: FAIL, %d of %d added cells found placed in the DEF" % (placed, len(added)))
+        raise SystemExit("drc windows: FAIL, %d of %d added cells found placed in the DEF" % (placed, len(added)))
 
     body = text[text.index("\nNETS"):text.index("\nEND NETS")]
     found = 0
@@ -82,7 +82,7 @@ def touched_windows(def_path, added, nets):
                     windows.setdefault(window, set()).add("net " + name)
                 previous = point
     if found != len(nets):
-        raise SystemExit("eco drc windows: FAIL, %d of %d nets routed again found in the DEF" % (found, len(nets)))
+        raise SystemExit("drc windows: FAIL, %d of %d nets routed again found in the DEF" % (found, len(nets)))
     return windows
 
 
@@ -97,7 +97,7 @@ def read_windows(folder):
     import klayout.db as db
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not paths:
-        raise SystemExit("eco drc windows: FAIL, no window GDS in %s/drc" % folder)
+        raise SystemExit("drc windows: FAIL, no window GDS in %s/drc" % folder)
     windows = set()
     for path in paths:
         layout = db.Layout()
@@ -110,10 +110,10 @@ def read_windows(folder):
         box = vias.bbox().to_dtype(layout.dbu)
         if vias.is_empty() or not (WINDOW_UM / 2 <= box.width() <= WINDOW_UM + 2 and
                                    WINDOW_UM / 2 <= box.height() <= WINDOW_UM + 2):
-            raise SystemExit("eco drc windows: FAIL, cannot place the window of %s (vias in %s)" % (path, box))
+            raise SystemExit("drc windows: FAIL, cannot place the window of %s (vias in %s)" % (path, box))
         window = window_of(box.center().x, box.center().y)
         if window in windows:
-            raise SystemExit("eco drc windows: FAIL, %s places a second window at %s" % (path, window))
+            raise SystemExit("drc windows: FAIL, %s places a second window at %s" % (path, window))
         windows.add(window)
     return windows
 
@@ -135,7 +135,7 @@ def main():
         judge(targets, args.draws, "of the die")
         return
     if not args.changes or not args.nets:
-        raise SystemExit("eco drc windows: FAIL, --changes and --nets are needed without --all-windows")
+        raise SystemExit("drc windows: FAIL, --changes and --nets are needed without --all-windows")
 
     added = set()
     for line in open(args.changes):
@@ -144,7 +144,7 @@ def main():
             added.add(words[1])
     nets = {line.strip() for line in open(args.nets) if line.strip()}
     if not added or not nets:
-        raise SystemExit("eco drc windows: FAIL, no added cells or no nets routed again listed")
+        raise SystemExit("drc windows: FAIL, no added cells or no nets routed again listed")
 
     targets = touched_windows(args.def_path, added, nets)
     print("windows holding a new cell or a net routed again: %d (%d cells, %d nets)" % (
@@ -167,9 +167,9 @@ def judge(targets, draws, kind):
         print("window (%d, %d), x %.1f-%.1f um, y %.1f-%.1f um: %s, %d items" % (
             ix, iy, ix * TILE[0], (ix + 1) * TILE[0], iy * TILE[1], (iy + 1) * TILE[1], state, len(targets[(ix, iy)])))
     if unread:
-        print("eco drc windows: FAIL, %d of %d windows unread" % (len(unread), len(targets)))
+        print("drc windows: FAIL, %d of %d windows unread" % (len(unread), len(targets)))
         sys.exit(1)
-    print("eco drc windows: PASS, every one of %d windows read" % len(targets))
+    print("drc windows: PASS, every one of %d windows read" % len(targets))
 
 
 if __name__ == "__main__":
