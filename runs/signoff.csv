@@ -41,3 +41,24 @@ kalix_mfe-eco,setup_slack_ns,0.07281
 kalix_mfe-eco,synth_cells,42861
 kalix_mfe-eco,timed_endpoints,44059
 kalix_mfe-eco,wire_length_um,531026
+kalix_mfe_1333,bench_cycles_per_pair,68
+kalix_mfe_1333,bench_digit_width,8
+kalix_mfe_1333,bench_latency_max_cycles,80
+kalix_mfe_1333,bench_latency_min_cycles,80
+kalix_mfe_1333,cell_area_um2,8032.11
+kalix_mfe_1333,core_area_um2,28672.7
+kalix_mfe_1333,die_area_um2,29431.9
+kalix_mfe_1333,digit_width,8
+kalix_mfe_1333,excepted_endpoints,820
+kalix_mfe_1333,exceptions,7
+kalix_mfe_1333,hold_slack_ns,0.006656
+kalix_mfe_1333,latency_over_640_per_w,0
+kalix_mfe_1333,latency_spread_cycles,0
+kalix_mfe_1333,max_delays_ns,10.75
+kalix_mfe_1333,pair_interval_over_640_per_w,-12
+kalix_mfe_1333,period_ns,0.75
+kalix_mfe_1333,power_mw,68.452
+kalix_mfe_1333,setup_slack_ns,0.017067
+kalix_mfe_1333,synth_cells,43165
+kalix_mfe_1333,timed_endpoints,44059
+kalix_mfe_1333,wire_length_um,534741
