@@ -117,3 +117,16 @@ Known weaknesses of these runs:
 - For a core reset while a clear is pending, the model accepts the clear before the reset, after it, or both.
 - The tests at the exact edge of the fall and the edge sweep rely on repeated trials behaving identically, which holds in zero-delay simulation. The bench checks that CTRL[1] falls at the same edge again.
 - The released runs decide from the first CTRL read after a clear write whether the block is release 1.0 or 1.1, so that ``test=ahb``, which writes CTRL = 0xffff_ffff, passes on both.
+
+Speed grade 1333
+----------------
+
+The grade runs the bench of release 1.1 at 750 ps, since its RTL is that of release 1.1. All twelve runs pass, the workload measures an interval of 68 cycles and a latency of 80 for every pair, coverage is 99.45% of lines and 99.15% of branches, and 29 of 30 sampled mutants and 18 of 20 in control logic are caught (r12). The survivors are those of release 1.1. The four-state reset check runs at 750 ps on the grade's sources (``make grade-xcheck``), and the reset runs take the least lengths in cycles, which the specification shows still cover every handshake at 750 ps.
+
+The own checks run on the grade's layout as on release 1.0's: the slice and floorplan checks placed and routed, the scan shift through all nine chains, the SLVT share, the timing models against the block, and the equivalence of the synthesized, placed and final netlists with the grade's RTL. The grade's sign-off configuration plants six faults in them on the grade's layout (a register off its site, a signal wire on M8, a cut scan chain, an SLVT share over the limit, a timing model moved off the block, and an ``out_valid`` never reset), and each is caught (r12).
+
+Known weaknesses of the grade:
+
+- Setup slack at SS is +17.1 ps and hold at FF +6.7 ps, so little is left for a change.
+- 42 of the die's 330 DRC windows have not been read by any draw (r13).
+- The scan stitching's rule that keeps a synchronizer's stages together across a band boundary was exercised only by the grade's layout, where one boundary fell between the stages of the enable synchronizer (r11).

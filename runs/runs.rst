@@ -126,3 +126,23 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - not run
      - 49,945
      - 8,032
+   * - `r12 <r12_release_1_2.rst>`_
+     - 83cd85c
+     - release 1.2: make signoff of releases 1.0 and 1.1 and speed grade 1333 in a clean checkout (PASS, the grade's record written), and the grade's release bars on 085ebf8 (PASS)
+     - +17.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 49,945
+     - 8,032
+   * - `r13 <r13_drc_windows.rst>`_
+     - fd23169
+     - DRC draws over the grade's whole die, and the windows of the 1.0 layout that no draw has read
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
