@@ -185,7 +185,7 @@ doc/images/layout_1333.png: $(BUILD)/$(TOP)_1333/final/final.gds flow/layout_pic
 # run side by side on the grade's layout, and the check fails unless the whole run's draw and these together
 # read every window of the die. The seeds are those drawn on the grade's layout, each chosen from the first
 # minutes of a draw as the one that adds the most windows not yet read; together they do not read them all.
-GRADE_DRC_SEEDS ?= 2 3 8 14 21 49 64 22 87 37 91 30 41 17 55 65 47 51 86 23 83 63 71
+GRADE_DRC_SEEDS ?= 2 3 8 14 21 49 64 22 87 37 91 30 41 17 55 65 47 51 86 23 83 63 71 13 67 10 53 34 25 74 79 61 78 19
 GRADE_DRC_JOBS  ?= 6
 GRADE_DRC_DRAWS ?= $(BUILD)/signoff/$(TOP)_1333 $(foreach seed,$(GRADE_DRC_SEEDS),$(BUILD)/signoff/$(TOP)_1333_drc_seed$(seed))
 

@@ -193,6 +193,6 @@ What is an estimate, and what was not checked
 
 - The SRAM is ``fakeram7_64x256`` with one Liberty view for all corners. Its timing carries a 10% derate each way, and its power is the view's figure plus the 4 mW at full rate that the specification counts. Power and IR drop are therefore estimates.
 - Static IR drop is computed with the block fed evenly at every M9 strap, not from the core's bumps.
-- The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the release 1.0 layout read 226 distinct windows (records of runs r08 and r09). On the release 1.1 layout, nine draws read every window that holds a new cell or a net routed again (record of run r09). On the layout of speed grade 1333, 24 draws read 288 windows, and 42, most over the SRAMs and on the die's south and north rows, have not been read (record of run r13).
+- The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the release 1.0 layout read 226 distinct windows (records of runs r08 and r09). On the release 1.1 layout, nine draws read every window that holds a new cell or a net routed again (record of run r09). On the layout of speed grade 1333, 35 draws read 301 windows, and 29, most over the SRAMs and on the die's south and north rows, have not been read (record of run r13).
 - The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the cells' pins and compares every pin with the layout database, but extracts no device. The SRAM's layout is an empty stub, taken as its LEF pins, so nothing inside the macros is checked.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.

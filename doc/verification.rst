@@ -128,5 +128,5 @@ The own checks run on the grade's layout as on release 1.0's: the slice and floo
 Known weaknesses of the grade:
 
 - Setup slack at SS is +17.1 ps and hold at FF +6.7 ps, so little is left for a change.
-- 42 of the die's 330 DRC windows have not been read by any draw (r13).
+- 29 of the die's 330 DRC windows have not been read by any draw (r13).
 - The scan stitching's rule that keeps a synchronizer's stages together across a band boundary was exercised only by the grade's layout, where one boundary fell between the stages of the enable synchronizer (r11).

@@ -6,12 +6,12 @@ The sign-off's DRC check runs the kit's deck on 66 of the die's 330 windows (15 
 Choosing the seeds
 ------------------
 
-A draw writes its window GDS within about two minutes and then runs the deck on them for 15 to 30 minutes. Starts with seeds 3 to 92 on the grade's layout were stopped once their 66 window files were written, and their windows were recorded. These short starts read nothing and count for nothing below. Together with the full draw of seed 2 they reached 301 distinct windows, and 29 windows never came up in 91 seeds. The draw is far from uniform: windows over the SRAMs and along the south and north edges of the die, where there are few cells and wires, come up rarely. Full draws were then run for the seeds that added the most windows not yet read, in rounds of two to six draws side by side at two threads each (``make grade-drc-draws GRADE_DRC_SEEDS=...``).
+A draw writes its window GDS within about two minutes and then runs the deck on them for 15 to 30 minutes. Starts with seeds 3 to 92 on the grade's layout were stopped once their 66 window files were written, and their windows were recorded. These short starts read nothing and count for nothing below. Together with the full draw of seed 2 they reached 301 distinct windows, and 29 windows never came up in 91 seeds. The draw is far from uniform: windows over the SRAMs and along the south and north edges of the die, where there are few cells and wires, come up rarely. Full draws were then run for the seeds that added the most windows not yet read, in rounds of two to six draws side by side at two threads each, 35 draws in all with the whole run's (``make grade-drc-draws GRADE_DRC_SEEDS=...``).
 
 The grade's windows
 -------------------
 
-``make grade-drc-windows`` over the whole run's draw of r12's layout and 23 further draws (seeds 2, 3, 8, 14, 21, 49, 64, 22, 87, 37, 91, 30, 41, 17, 55, 65, 47, 51, 86, 23, 83, 63 and 71)::
+``make grade-drc-windows`` over the whole run's draw of r12's layout and 34 further draws (seeds 2, 3, 8, 14, 21, 49, 64, 22, 87, 37, 91, 30, 41, 17, 55, 65, 47, 51, 86, 23, 83, 63, 71, 13, 67, 10, 53, 34, 25, 74, 79, 61, 78 and 19, in that order)::
 
     build/signoff/kalix_mfe_1333: 66 windows read, 66 of them of the die, 66 not read before
     build/signoff/kalix_mfe_1333_drc_seed2: 66 windows read, 66 of them of the die, 40 not read before
@@ -19,31 +19,30 @@ The grade's windows
     build/signoff/kalix_mfe_1333_drc_seed8: 66 windows read, 66 of them of the die, 28 not read before
     ...
     build/signoff/kalix_mfe_1333_drc_seed71: 66 windows read, 66 of them of the die, 2 not read before
-    drc windows: FAIL, 42 of 330 windows unread
+    build/signoff/kalix_mfe_1333_drc_seed13: 66 windows read, 66 of them of the die, 2 not read before
+    ...
+    build/signoff/kalix_mfe_1333_drc_seed19: 66 windows read, 66 of them of the die, 1 not read before
+    drc windows: FAIL, 29 of 330 windows unread
 
-288 of the 330 windows have been read. The check fails, and the grade's DRC coverage stays open with these windows unread (row 0 is the south edge, y = 0 to 9.55 um, and row 21 the north edge):
+301 of the 330 windows have been read, as many as the short starts of 91 seeds reached. The check fails, and the grade's DRC coverage stays open with these 29 windows unread (row 0 is the south edge, y = 0 to 9.55 um, and row 21 the north edge):
 
 .. list-table::
    :header-rows: 1
 
    * - column, x (um)
      - rows unread
-   * - 0, 0.0 to 9.3
-     - 1, 5, 6, 15
    * - 1, 9.3 to 18.7
-     - 0, 1, 3, 5, 8, 10, 16, 18, 19, 20, 21
+     - 0, 3, 5, 8, 10, 16, 18, 19, 21
    * - 2, 18.7 to 28.0
-     - 2, 3, 6, 8, 11, 15
+     - 2, 3, 6, 11, 15
    * - 3, 28.0 to 37.4
-     - 2, 3, 5, 6, 8, 9, 12, 13, 14
+     - 2, 3, 5, 6, 8, 12, 13, 14
    * - 4, 37.4 to 46.7
-     - 0, 1, 2, 6
+     - 0, 1, 2
    * - 9, 84.0 to 93.4
      - 21
    * - 10, 93.4 to 102.7
-     - 4, 11, 21
-   * - 11, 102.7 to 112.1
-     - 0, 8, 14
+     - 11, 21
    * - 13, 121.4 to 130.7
      - 0
 

@@ -138,7 +138,7 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 8,032
    * - `r13 <r13_drc_windows.rst>`_
      - fd23169
-     - DRC draws over the grade's whole die, and the windows of the 1.0 layout that no draw has read
+     - 35 DRC draws on the grade's layout (301 of 330 windows read, check FAIL on the 29 others), and the windows of the 1.0 layout that no draw has read
      -
      -
      -
