@@ -9,7 +9,8 @@ SIGNOFF_RECORD ?=
 .PHONY: all ci signoff signoff-run model-check unit eco-unit xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
-  grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest
+  grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
+  lp-signoff-early lp-signoff-run lp-picture
 
 all: layout
 
@@ -77,6 +78,19 @@ grade-views:
 	@for view in $(GRADE_VIEWS); do cp $(BUILD)/$(TOP)_1333/handoff/$$view views/1333/$$view; done
 	@echo "grade-views: $(words $(GRADE_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_1333/handoff/work/source.txt) copied to views/1333/"
 
+# HAND-OFF VIEWS OF RELEASE 1.3
+# The timing models, mode constraints and scan chain table of 1.3 are committed under views/1.3/. Its LEF and
+# pin table are those of release 1.0, which the sign-off holds the new build to.
+LP_VIEWS := $(ECO_VIEWS)
+
+lp-views:
+	@for view in $(LP_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_lp/handoff/$$view ]; then echo "lp-views: no $(BUILD)/$(TOP)_lp/handoff/$$view, run make lp-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1.3
+	@for view in $(LP_VIEWS); do cp $(BUILD)/$(TOP)_lp/handoff/$$view views/1.3/$$view; done
+	@echo "lp-views: $(words $(LP_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_lp/handoff/work/source.txt) copied to views/1.3/"
+
 -include tools/tools.mk
 -include tools/synth.mk
 -include tools/layout.mk
@@ -85,6 +99,7 @@ grade-views:
 -include tools/gate.mk
 -include tools/eco.mk
 -include tools/grade.mk
+-include tools/lp.mk
 -include analysis/mtbf/mtbf.mk
 
 # SIGN-OFF
@@ -211,3 +226,26 @@ grade-drc-windows-selftest:
 	  > $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log 2>&1; then echo "FAIL: a folder with no window passed"; exit 1; fi
 	@grep 'no window GDS' $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log
 	@echo "pass: one draw and a folder with no window both fail"
+
+# SIGN-OFF OF RELEASE 1.3
+LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
+LP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+lp-signoff-function: lp-src
+	signoff run $(LP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/lp_function
+
+lp-signoff-early: lp-place
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)_lp/place/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/lp_early
+
+lp-signoff-run: lp-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_lp \
+	  | tee $(BUILD)/signoff/$(TOP)_lp.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_lp.log | grep -q '^SIGNOFF PASS'
+
+# PICTURE OF RELEASE 1.3
+lp-picture: doc/images/layout_lp.png
+doc/images/layout_lp.png: $(BUILD)/$(TOP)_lp/final/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@

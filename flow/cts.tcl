@@ -30,13 +30,34 @@ foreach inst [$block getInsts] {
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks them well apart from their read and
 # write registers. Their pins leave the clock net while the tree is built, and are hung on the register
-# tree afterwards.
+# tree afterwards. Where a clock gate drives a macro's clock, the gate's clock pin leaves the net
+# instead, and the macro stays on the gated net.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc sram_clock_gate {pin} {
+  set driver [clock_driver [$pin getNet]]
+  if {$driver eq "" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} { return "" }
+  return [$driver getInst]
+}
+
 set sram_pins {}
+set ::sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set pin [$inst findITerm clk]
+  set gate [sram_clock_gate $pin]
   lappend sram_pins $pin
-  $pin disconnect
+  lappend ::sram_gates $gate
+  if {$gate eq ""} {
+    $pin disconnect
+  } else {
+    [$gate findITerm CLK] disconnect
+  }
 }
 
 # CLOCK TREES
@@ -49,14 +70,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
 # own beside the pin. The buffer's input joins the net of the register tree, among the trunks and the nets
 # whose drivers lie nearest, that lifts the hold slack of the macro's inputs to SRAM_HOLD_TARGET at both
 # corners and leaves the most setup slack, never less than SRAM_SETUP_RESERVE. Clocked level with its
-# registers, the macro's 50 ps hold would cost several buffers on each of its 264 inputs. Each buffer
+# registers, the macro's 50 ps hold would cost several buffers on each of its 264 inputs. A gated macro
+# keeps its buffer between the gate and the pin, since the gate alone would drive the pin with a slew far
+# over the clock limit. The gate is placed beside the buffer and its clock pin joins the tree instead, so
+# the choice counts the delay of both, and the gate's enable is timed with the macro's inputs. Each buffer
 # loads the net that it joins, so a second round settles the choices.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 proc ungated_tree_net {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -69,9 +87,12 @@ proc ungated_tree_net {net root} {
   return 0
 }
 
+# A net that another macro's clock gate has joined is still a trunk.
 proc trunk_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $::sram_gates $inst] < 0} { return 0 }
   }
   return 1
 }
@@ -82,8 +103,7 @@ proc worst_of {pins side scene} {
   get_property [lindex $paths 0] slack
 }
 
-proc hang_sram_clock {buffer inputs tree_nets} {
-  set input [$buffer findITerm A]
+proc hang_sram_clock {input inputs tree_nets} {
   if {[$input getNet] ne "NULL"} { $input disconnect }
   lassign [$input getAvgXY] found x y
   set ranked {}
@@ -115,7 +135,7 @@ proc hang_sram_clock {buffer inputs tree_nets} {
   lassign $best score net hold setup distance
   $input connect $net
   return [format "SRAM clock: %s on %s, driver %.1f um away, input hold %.1f ps, input setup %.1f ps" \
-    [$buffer getName] [$net getName] [ord::dbu_to_microns $distance] $hold $setup]
+    [[$input getInst] getName] [$net getName] [ord::dbu_to_microns $distance] $hold $setup]
 }
 
 set tree_nets {}
@@ -127,24 +147,40 @@ foreach net [$block getNets] {
 set site [[lindex [$block getRows] 0] getSite]
 set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set sram_buffers {}
-foreach pin $sram_pins {
+foreach pin $sram_pins gate $::sram_gates {
   set name [[$pin getInst] getName]
   regsub {[./]u_macro$} [string map {\\ ""} $name] "" wrapper
   set buffer [odb::dbInst_create $block $buffer_master "${wrapper}_clock_buffer"]
   set net [odb::dbNet_create $block "${wrapper}_clock"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
+  if {$gate ne ""} {
+    set gated [$pin getNet]
+    $gated setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gated
+  }
   $pin connect $net
   lassign [$pin getAvgXY] found pin_x y
   set x [expr {[[[$pin getInst] getBBox] xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
-  $buffer setLocation [expr {$x - $x % [$site getWidth]}] [expr {$y - $y % [$site getHeight]}]
+  set x [expr {$x - $x % [$site getWidth]}]
+  set y [expr {$y - $y % [$site getHeight]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers [list $buffer [get_pins "$name/wd_in* $name/addr_in* $name/we_in $name/ce_in"]]
+  set checked [get_pins "$name/wd_in* $name/addr_in* $name/we_in $name/ce_in"]
+  if {$gate eq ""} {
+    lappend sram_buffers [list [$buffer findITerm A] $checked $buffer]
+  } else {
+    $gate setLocation [expr {$x + [$buffer_master getWidth]}] $y
+    $gate setPlacementStatus PLACED
+    lappend checked {*}[get_pins "[$gate getName]/ENA"]
+    lappend sram_buffers [list [$gate findITerm CLK] $checked [list $buffer $gate]]
+  }
 }
-foreach item $sram_buffers { hang_sram_clock {*}$item $tree_nets }
+foreach item $sram_buffers { hang_sram_clock {*}[lrange $item 0 1] $tree_nets }
 foreach item $sram_buffers {
-  puts [hang_sram_clock {*}$item $tree_nets]
-  [lindex $item 0] setDoNotTouch 1
+  puts [hang_sram_clock {*}[lrange $item 0 1] $tree_nets]
+  foreach inst [lindex $item 2] { $inst setDoNotTouch 1 }
 }
 stage_cell_count "after the clock tree"
 

@@ -14,7 +14,8 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[string match scan_en_buffer_* [$inst getName]] || [string match *_clock_buffer [$inst getName]]} {
+  if {[string match scan_en_buffer_* [$inst getName]] || [string match *_clock_buffer [$inst getName]] ||
+      [string match *u_macro_gate.u_icg [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
