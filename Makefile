@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_RECORD ?=
 
-.PHONY: all ci signoff signoff-run model-check unit eco-unit xcheck signoff-function signoff-early views eco-signoff-function \
+.PHONY: all ci signoff signoff-run model-check unit eco-unit lp-unit lp-unit-faults lp-power-groups xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
@@ -32,6 +32,13 @@ unit:
 # Release 1.1's register block and status synchronizer, patched
 eco-unit: eco-src
 	UNIT_DIR=$(BUILD)/unit_eco UNIT_LISTS="tests/unit/eco/*.f" bash tests/unit/run.sh
+
+# Release 1.3's gated SRAM wrapper, and the same bench on faulty copies of it, each of which must fail
+lp-unit: lp-src
+	UNIT_DIR=$(BUILD)/unit_lp UNIT_LISTS="tests/unit/lp/*.f" bash tests/unit/run.sh
+
+lp-unit-faults: lp-src
+	UNIT_DIR=$(BUILD)/unit_lp_faults bash tests/unit/lp/faults.sh
 
 # FOUR-STATE RESET CHECK
 xcheck:
@@ -101,6 +108,7 @@ lp-views:
 -include tools/grade.mk
 -include tools/lp.mk
 -include analysis/mtbf/mtbf.mk
+-include analysis/power/power.mk
 
 # SIGN-OFF
 # Each partial run writes to a folder of its own, since every run empties its folder first.
@@ -176,8 +184,10 @@ signoff-early: $(BUILD)/$(TOP)/place/placed.def
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_1333.toml
 GRADE_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
 
+GRADE_FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
+
 grade-signoff-function: grade-src
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(GRADE_FUNCTION_GROUPS) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/grade_function
 
 grade-signoff-early: grade-place
@@ -244,6 +254,12 @@ lp-signoff-run: lp-src
 	signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_lp \
 	  | tee $(BUILD)/signoff/$(TOP)_lp.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_lp.log | grep -q '^SIGNOFF PASS'
+
+# POWER OF RELEASE 1.3 BY MODULE AND REGISTER GROUP
+lp-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_RUN=$(BUILD)/signoff/$(TOP)_lp \
+	  POWER_NETLIST=$(BUILD)/$(TOP)_lp/final/final.v POWER_CONFIG=$(LP_SIGNOFF_CONFIG) \
+	  POWER_OUT=$(BUILD)/$(TOP)_lp/power/power_groups.rst POWER_LABEL="release 1.3"
 
 # PICTURE OF RELEASE 1.3
 lp-picture: doc/images/layout_lp.png
