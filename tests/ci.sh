@@ -1,61 +1,77 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and exits non-zero if any failed.
+# Runs every CI step, even after a failure, and exits non-zero if any failed. Three chains of steps run side
+# by side once the inputs that they share are made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
 LOG_DIR="$BUILD/ci"
 mkdir -p "$LOG_DIR"
 
-# TOOLS
+# TOOLS AND SHARED INPUTS
 step tools make tools-check
-
-# MODEL
-step model make model-check
-
-# UNIT BENCHES
-step unit make unit
-
-# SIGN-OFF, FUNCTION GROUP
-step signoff-function make signoff-function
-
-# FOUR-STATE RESET CHECK
-step xcheck make xcheck
-
-# ECO 1.1: THE PATCH, ITS FUNCTION GROUP AND ITS RESET CHECK
+step steps-selftest bash tests/steps_selftest.sh
 step eco-src make eco-src
-step eco-signoff-function make eco-signoff-function
-step eco-xcheck make eco-xcheck
-step eco-unit make eco-unit
-
-# SPEED GRADE 1333: ITS FUNCTION GROUP AT 750 PS AND ITS RESET CHECK
 step grade-src make grade-src
-step grade-signoff-function make grade-signoff-function
-step grade-xcheck make grade-xcheck
+step lp-src make lp-src
+step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
 
-# SYNTHESIS AND EQUIVALENCE
-step synthesis make synth
-step equiv-synth make equiv-synth
+# RELEASE 1.0: FUNCTION, SYNTHESIS AND LAYOUT THROUGH PLACEMENT
+release_chain() {
+  step model make model-check
+  step unit make unit
+  step signoff-function make signoff-function
+  step xcheck make xcheck
+  step synthesis make synth
+  step equiv-synth make equiv-synth
+  step place make place
+  step place-gate make place-gate
+  step place-gate-selftest bash tests/checks/gate_selftest.sh
+  step layout-checks make layout-checks
+  step layout-check-selftest make layout-check-selftest
+  step scan-shift make check-scan
+  step scan-shift-selftest make check-scan-selftest
+  step vt-share make check-vt
+  step vt-share-selftest make check-vt-selftest
+  step equiv-placed make equiv-placed
+  step signoff-early make signoff-early
+}
 
-# LAYOUT THROUGH PLACEMENT
-step place make place
-step place-gate make place-gate
-step place-gate-selftest bash tests/checks/gate_selftest.sh
-step layout-checks make layout-checks
-step layout-check-selftest make layout-check-selftest
-step scan-shift make check-scan
-step scan-shift-selftest make check-scan-selftest
-step vt-share make check-vt
-step vt-share-selftest make check-vt-selftest
-step equiv-placed make equiv-placed
-step signoff-early make signoff-early
+# ECO 1.1 AND SPEED GRADE 1333
+# The grade's RTL is release 1.1's byte for byte, so its function group leaves out the mutants, which the
+# ECO's group runs on the same RTL. make signoff runs them on both.
+grade_chain() {
+  step eco-signoff-function make eco-signoff-function
+  step eco-xcheck make eco-xcheck
+  step eco-unit make eco-unit
+  step grade-signoff-function make grade-signoff-function GRADE_FUNCTION_GROUPS=lock,design,bench,coverage
+  step grade-xcheck make grade-xcheck
+  step grade-synthesis make grade-synth SYNTH_SCRATCH=/tmp/kalix-synth-grade
+  step grade-place make grade-place
+  step grade-place-gate make grade-place-gate
+  step grade-layout-checks make grade-layout-checks
+  step grade-scan-shift make grade-check-scan-placed
+  step grade-equiv-placed make grade-equiv-placed
+  step grade-signoff-early make grade-signoff-early
+}
 
-# SPEED GRADE 1333 THROUGH PLACEMENT
-step grade-synthesis make grade-synth
-step grade-place make grade-place
-step grade-place-gate make grade-place-gate
-step grade-layout-checks make grade-layout-checks
-step grade-scan-shift make grade-check-scan-placed
-step grade-equiv-placed make grade-equiv-placed
-step grade-signoff-early make grade-signoff-early
+# RELEASE 1.3, GATED SRAM CLOCKS
+lp_chain() {
+  step lp-signoff-function make lp-signoff-function
+  step lp-xcheck make lp-xcheck
+  step lp-unit make lp-unit
+  step lp-unit-faults make lp-unit-faults
+  step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
+  step lp-place make lp-place
+  step lp-place-gate make lp-place-gate
+  step lp-layout-checks make lp-layout-checks
+  step lp-scan-shift make lp-check-scan-placed
+  step lp-equiv-placed make lp-equiv-placed
+  step lp-signoff-early make lp-signoff-early
+}
+
+chain release release_chain
+chain grade grade_chain
+chain lp lp_chain
+join_chains
 
 finish ci
