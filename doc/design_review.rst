@@ -187,3 +187,32 @@ Speed grade 1333 changes the clock of the architecture, so its plan was reviewed
      - high
      - The trial is timed from the clocks that it is given, in the bench part of the 1.1 patch. The RTL hunks of the patch do not change.
      - bench ``test=clear``, ``test=clear_traffic`` and ``test=clear_reset`` passing at 888.889 ps and at 750 ps
+
+Release 1.3, power
+------------------
+
+Release 1.3 gates the SRAM clocks in a flow, hold repair and scan that were built for ungated macros. Rows P1 to P3 are the failing cases of that plan, against the released clock-tree step, the timing of the macro inputs and scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The released clock-tree step disconnects every macro's ``clk`` pin and drives it from a BUFx12 on a chosen tree net, so a gate in the wrapper would be left driving nothing, and the workload would still clock every macro in every cycle (power near 57.6 mW). Dropping the step instead leaves the ICGx1 driving the 25 fF pin alone, with about 300 ps of slew at SS and 141 to 151 ps of delay, against a clock-pin slew limit of 60 ps at TT.
+     - high
+     - Where a gate drives the macro's clock, the step hangs the gate's clock pin on the chosen tree net, keeps the buffer between gate and pin, scores the tap with the delay of both, and checks the gate's enable pin with the macro's inputs.
+     - the sign-off's power figure against its goal of 45.0 mW, and its clock-slew checks; the table of the five taps with the slew at each macro clock pin at TT and SS in the run record of release 1.3's layout
+   * - P2
+     - A later macro clock costs hold at the macro inputs (1,320 inputs, 50 ps of hold each, met in release 1.1 with 30 buffers only because the tap was chosen for hold). Gating the read registers would cost about 20 to 40 ps of hold on 1,280 short paths from the ungated forwarding flip-flops, some 1,300 to 2,600 hold cells. Placement, with ideal clocks, shows neither.
+     - medium
+     - Hold and setup are read after the tree is built. Gating of the read registers is taken only if the power report shows that it saves more than its hold buffers cost.
+     - hold at FF and SS in the sign-off; the count of hold buffers before and after in the run record of release 1.3's layout
+   * - P3
+     - A test enable tied low does not stop the macros from writing in shift. The flip-flops that form ``ce_in`` hold random values, and whenever ``hold_valid_q`` is 1 and ``read`` is 0 the gate opens and the macro writes.
+     - low
+     - The gate's enable is the ``ce_in`` term with ``scan_en`` low.
+     - the scan shift simulation through every chain; the shift-mode check in the unit testbench of the SRAM wrapper

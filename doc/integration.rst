@@ -188,6 +188,32 @@ The figures that the core needs from the grade's layout, beside those of the rel
 
 The core's grid must keep its own drop within 3% less the block's share on each rail, which for the grade is 1.51% on VSS. The grade's clock insertion is lower than that of the releases, so a core that balanced its tree to release 1.0's models must balance it again to the grade's.
 
+Release 1.3
+-----------
+
+Release 1.3 is the function of release 1.1 at 1.125 GHz with the SRAM clocks gated, for less power (Kalix-MFE specification, section Release 1.3, power). It drops into the site of release 1.0. The outline, the LEF abstract, the pins and their order are those of 1.0, and every port behaves in cycles as in release 1.1. Clocks, resets, port budgets and the firmware sequence for counts per batch are those of release 1.1.
+
+The views of 1.3 are in ``views/1.3/``: the four timing models, the SDC of each mode and the scan chain table, all of which follow its own layout. The LEF abstract and the pin table are ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``, and the sign-off of 1.3 holds its build to them. ``make lp-handoff`` writes the views and ``make lp-views`` copies them. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_lp/`` and are not committed. The layout is new, so the core times and balances its tree to the models of 1.3, not to those of an earlier release.
+
+The core should budget power with the goal of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power on the sustained workload
+     - release 1.1
+     - release 1.3
+   * - one block
+     - 57.6 mW (r12)
+     - goal at most 45.0 mW
+   * - eight blocks
+     - 461 mW
+     - at most 360 mW
+
+The core's grid must keep its own static drop within 3% less the block's share on each rail, as for the earlier releases.
+
+Scan needs nothing new from the core. The nine chains keep their ports and clocks, and the scan chain table of 1.3 gives their lengths and end flip-flops. Note that the SRAMs are not clocked while ``scan_en`` is 1, so their contents are kept through a shift, and a capture cycle clocks them as in functional use.
+
 What is an estimate, and what was not checked
 ---------------------------------------------
 

@@ -352,3 +352,12 @@ Each stage of a ``clk_core`` synchronizer has 139 ps less to resolve and samples
      - 9.3e73 years
 
 The figures are at the highest toggle rate that the design allows on each input, at SS, 0.63 V and 100 C, from a simulation of the synchronizer's flip-flop (Kalix-MFE specification, section Speed grade 1333). The lowest, that of CTRL.enable at 750 ps, is 2.3 × 10^9 years with a heavier load between the stages.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 implemented again for ``clk_core`` at 888.889 ps (1.125 GHz) with less power. Nothing changes at the ports or in the registers. The ports, the register map with CTRL[1] and every behaviour stated above in cycles are those of release 1.1, with P = 68 and L = 80 for every pair, and every bound in ns stands as given for 1.125 GHz.
+
+One thing changes in test. While ``scan_en`` is 1 the memories get no clock, so their contents are kept through a scan shift, which was not so in releases 1.0 and 1.1. A capture cycle (``scan_en`` = 0) clocks the memories as in functional use, so it can read or write a word. The memories are in no scan chain, as before.
+
+The goal for the block's power on the sustained workload is at most 45.0 mW at 1.125 GHz, against 57.6 mW for release 1.1 (Kalix-MFE specification, section Release 1.3, power).

@@ -845,3 +845,155 @@ A fresh synthesis at 750 ps is what closes the gap: it maps the loops and the ph
      - 0.82% and 1.51%
 
 The 42.3 mW of the macros is what the sign-off's power check gives the five SRAMs from their single Liberty view and the 4.74 mW of the limits. It is more than 5 × 4.74 mW, as the 35.8 mW of release 1.0 was more than 5 × 4 mW, so the power and drop figures remain estimates (G5). The drop on VSS is more than twice that of release 1.0 (0.64%), with its worst point at a trunk buffer of the ``clk_core`` tree beside the east SRAMs.
+
+Release 1.3, power
+------------------
+
+Release 1.3 is the function of release 1.1 implemented again at 888.889 ps (1.125 GHz) with less power, as a drop-in for the same site. It keeps the outline of release 1.0 (140.076 × 210.114 um) with its LEF abstract and pin table, the behaviour in cycles of every port of release 1.1 (a pair interval of 68 and a latency of 80 cycles for every pair), and the register map with CTRL[1]. Every limit of this specification stands, among them SS with 5% OCV, the clock uncertainties, hold with 6 ps of margin at FF, static IR drop within 3% per rail, SLVT at most 25% of cells and signals on M1 to M7. Releases 1.0, 1.1 and 1.2 stay as they are.
+
+The goal is at most 45.0 mW on the sustained workload, about 22% below release 1.1. It is the power figure of the sign-off (``power_mw``), taken at TT from the bench's workload run (``test=workload``) at 888.889 ps.
+
+The sources are the patched copy of release 1.1 with a second patch of the RTL alone, ``lp/sram_clock_gate.patch``, which ``make lp-src`` applies to a copy of its own in the build folder. The release is signed off by its own configuration, ``kalix_mfe_lp``, and is built in ``build/kalix_mfe_lp/`` with the settings of ``flow/config_lp.mk`` and the constraints of release 1.0. The hand-off views of 1.3 are in ``views/1.3/``, and the LEF and pin table are those of release 1.0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes 57.58 mW in the sign-off of its clean-checkout build (r12). By kind, 29.35 mW of it is internal, 7.51 mW switching and 0.71 mW leakage power, and the remaining 20 mW is the allowance for the SRAMs. The budget of release 1.3 follows from the split by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1, mW (r12)
+     - release 1.3, mW expected
+     - change
+   * - SRAM allowance, 4 mW for each of five
+     - 20.0
+     - 20.0
+     - none, counted whatever the activity
+   * - macros, Liberty view
+     - 15.8
+     - about 0.5
+     - SRAM clock gates, about 15.3 recovered
+   * - five SRAM clock gates
+     -
+     - a few tenths
+     - added
+   * - clock tree
+     - 4.86
+     - 4.86
+     -
+   * - sequential
+     - 11.05
+     - 11.05
+     - further groups only by the rule below
+   * - combinational
+     - 5.87
+     - 5.87
+     -
+   * - total
+     - 57.58
+     - about 43
+     - goal at most 45.0
+
+The sign-off adds 4 mW to every SRAM instance whatever it does, so no change recovers those 20 mW. The other 15.8 mW of the macros is the Liberty view's own. The view charges 1.345 pJ for every rise and every fall of the ``clk`` pin, with no condition on ``ce_in``, and every macro is clocked by the free-running ``clk_core``. Each macro therefore draws about 3.0 mW of clock-pin power, also in the cycles in which it does nothing. On the sustained workload the macros are enabled in only 11 of the 5 × 68 macro-cycles of a pair (K 2, X 3, Y 2, D 2 and E 2).
+
+We clock each macro only in its enabled cycles. The clock-pin power then falls to about 11/340 of 15.8 mW, 0.5 mW, and the five gates on the free-running clock add a few tenths of a mW. That gives about 43 mW against the goal of 45.0 mW. The five macro clock buffers now sit behind the gates and switch only in enabled cycles as well, which the estimate leaves out.
+
+The cells take 21.8 mW, 0.71 mW of it leakage. The decomposition and the endomorphism are busy in 62 and 67 of the 68 cycles, so their unit clock gates are nearly always open and gating them harder saves little. Leakage is too small for a change of Vt to matter.
+
+Gated SRAM clock
+~~~~~~~~~~~~~~~~
+
+Each ``mfe_sram_64x256`` clocks its macro through a clock gate of its own, ``u_macro_gate``, placed beside the macro. It is an ``mfe_clock_gate``, an ``ICGx1_ASAP7_75t_L``, the cell that the testbench models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate port
+     - connection
+   * - ``clk``
+     - ``clk_core``, the clock of the wrapper
+   * - ``enable``
+     - ``macro_enable & !scan_en``
+   * - ``test_enable``
+     - tied to 0
+   * - ``gated_clk``
+     - the ``clk`` pin of the macro, through the macro's clock buffer once the tree is built
+
+``macro_enable`` is the ``ce_in`` term of release 1.1 (``read | hold_valid_q | write``), which is high for a read, for a held write that drains and for a new write. The macro's ``ce_in`` keeps that term unchanged. The wrapper gains a ``scan_en`` input, driven from the top-level port.
+
+The gate's latch takes the enable while the clock is low, so the macro sees a rising edge in the cycles in which ``ce_in`` is high and in no other. At an edge with ``ce_in`` low the macro of release 1.1 did nothing, and in functional use ``scan_en`` is 0, so no read, write or forwarded word changes.
+
+SRAMs in scan
+~~~~~~~~~~~~~
+
+The macros are not in the scan chains, and the flip-flops that form ``macro_enable`` hold random values in shift. With only the test enable tied low, the gate would open whenever, for example, ``hold_valid_q`` is 1 and ``read`` is 0, and the macro would write a random word at that shift edge (design review, row P3). The ``scan_en`` term keeps the gate closed for the whole shift, so the macros see no clock edge and keep their contents through a shift, which they did not in releases 1.0 and 1.1. In a capture cycle ``scan_en`` is 0, and the macros act as in functional use on whatever the shift has loaded into the flip-flops.
+
+Note that the three unit gates work the other way round. Their test enable is ``scan_en``, so they are open in shift, because the flip-flops behind them are in chains.
+
+SRAM clocks in the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM step of the clock tree stage (section Clock tree) takes a gated macro as follows. Where no gate drives the pin the step is that of release 1.0, so releases 1.0, 1.1 and 1.2 rebuild to the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - macro without a gate (releases 1.0 to 1.2)
+     - gated macro (release 1.3)
+   * - before the tree is built
+     - the macro's ``clk`` pin leaves the clock net
+     - the gate's clock pin leaves the net, and the macro stays on the gated net
+   * - after the tree is built
+     - a BUFx12 beside the pin drives it
+     - the BUFx12 is put between the gate's output and the macro's pin, and the gate is placed beside the buffer
+   * - tap
+     - the buffer's input joins the chosen net of the register tree
+     - the gate's clock pin joins the chosen net
+   * - pins timed to choose the tap
+     - the macro's inputs
+     - the macro's inputs and the gate's ``ENA`` (its clock-gating setup and hold), with the delay of the gate and the buffer
+   * - kept from resizing
+     - the buffer
+     - the buffer and the gate
+
+The tap is chosen as before, among the trunks and the nearest leaf drivers, as the net that brings the hold slack of the timed pins to 15 ps at both corners while keeping at least 100 ps of setup slack. The buffer stays because the ICGx1 alone would drive the 25 fF pin with about 300 ps of slew and 141 to 151 ps of delay at SS, against the sign-off's limit of 60 ps on clock-pin slew at TT (design review, row P1).
+
+Hold and setup
+~~~~~~~~~~~~~~
+
+Through the gate and its buffer, the macro clock arrives later than a leaf of the register tree unless the tap is taken earlier in the tree. A later macro clock costs hold at the 1,320 macro inputs, each with 50 ps of hold. Release 1.1 meets them with 30 hold buffers (r06, kept by the ECO) only because its tap was chosen for hold. It also costs setup on the read path, from the macro's clock through its 218 ps clock to output and the forwarding multiplexer to the read register. That path takes about 505 ps of the 862 ps even with a gate of 151 ps, so hold is the side to watch.
+
+Clocks are ideal at placement, so placed timing shows neither. Both are read after the tree is built, hold at FF and SS and setup at SS, by the repair stages of section Hold and by the sign-off. The run record of release 1.3's layout gives the count of hold buffers before and after the change.
+
+Further groups
+~~~~~~~~~~~~~~
+
+We gate a further group only where the sign-off's power report per instance, on the gated build, shows that it saves more than the hold buffers that it costs once the tree is built. Groups are taken largest first, and each change names the group that it answers and what it saved in a run record. No change may move a port by a cycle or change a value that the interface specifies.
+
+The read registers are the next candidate. Each wrapper's 256-bit read register loads the macro's output in every cycle, while its value is used only two cycles after a read. Their D pins are fed through the forwarding multiplexer from flip-flops on the ungated clock, so a gated leaf that arrives 20 to 40 ps later costs about as much hold on each of 1,280 short paths. That is some 1,300 to 2,600 hold cells, against 1,264 in the whole of release 1.0 (r06), so these registers are gated only if the power report shows the gain (design review, row P2).
+
+Verification
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it must show
+   * - unit testbench of the gated wrapper (``tests/unit/lp``, ``make lp-unit``)
+     - random reads and writes, same-slot collisions and held writes in every order agree with a plain memory model, the edges at the macro's clock pin match the expected enable, and in shift mode the macro sees no edge and keeps its contents
+   * - ``make lp-unit-faults``
+     - the unit testbench fails on a copy whose gate misses the drain of a held write, and on a copy without the ``scan_en`` term
+   * - locked bench of release 1.1, unchanged
+     - every run passes on the RTL of 1.3 and on every netlist, with coverage and mutants
+   * - scan shift simulation
+     - a pattern shifts through every chain of the final netlist
+   * - equivalence (``make lp-equiv-synth``, ``lp-equiv-placed``, ``lp-equiv-final``)
+     - the synthesized, placed and final netlists equal the RTL of 1.3
+   * - sign-off ``kalix_mfe_lp``
+     - ``power_mw`` within 45.0 mW, setup, hold and clock-gating slack, and clock-pin slew at TT
+   * - run record of release 1.3's layout
+     - the five taps, with the slew at each macro clock pin at TT and SS, and the count of hold buffers before and after
