@@ -858,47 +858,47 @@ The sources are the patched copy of release 1.1 with a second patch of the RTL a
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 takes 57.58 mW in the sign-off of its clean-checkout build (r12). By kind, 29.35 mW of it is internal, 7.51 mW switching and 0.71 mW leakage power, and the remaining 20 mW is the allowance for the SRAMs. The budget of release 1.3 follows from the split by class.
+Release 1.1 takes 57.58 mW in the sign-off of its clean-checkout build (r12). By kind, 29.35 mW of it is internal, 7.51 mW switching and 0.71 mW leakage power, and the remaining 20 mW is the allowance for the SRAMs. The budget of release 1.3 follows from release 1.1's power report by module and register group (r14), and the last column is the sign-off of the layout of 1.3 (r16).
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - release 1.1, mW (r12)
-     - release 1.3, mW expected
-     - change
+     - release 1.1, mW (r14)
+     - planned change
+     - release 1.3, mW (r16)
    * - SRAM allowance, 4 mW for each of five
-     - 20.0
-     - 20.0
+     - 20.00
      - none, counted whatever the activity
+     - 20.00
    * - macros, Liberty view
-     - 15.8
-     - about 0.5
+     - 15.81
      - SRAM clock gates, about 15.3 recovered
-   * - five SRAM clock gates
+     - 1.13
+   * - holding registers, 1,280 flip-flops
+     - 1.81
+     - gated by their load, if the numbers pay
+     - 0.06
+   * - read registers, 1,280 flip-flops
+     - 1.68
+     - gated by the read, if the numbers pay
+     - 0.06
+   * - clock tree buffers
+     - 4.75
+     - less, below the new gates
+     - 3.03
+   * - the other cells
+     - 13.53
      -
-     - a few tenths
-     - added
-   * - clock tree
-     - 4.86
-     - 4.86
-     -
-   * - sequential
-     - 11.05
-     - 11.05
-     - further groups only by the rule below
-   * - combinational
-     - 5.87
-     - 5.87
-     -
+     - 13.48
    * - total
      - 57.58
-     - about 43
-     - goal at most 45.0
+     - about 43 with the macro gates alone, goal at most 45.0
+     - 37.76
 
 The sign-off adds 4 mW to every SRAM instance whatever it does, so no change recovers those 20 mW. The other 15.8 mW of the macros is the Liberty view's own. The view charges 1.345 pJ for every rise and every fall of the ``clk`` pin, with no condition on ``ce_in``, and every macro is clocked by the free-running ``clk_core``. Each macro therefore draws about 3.0 mW of clock-pin power, also in the cycles in which it does nothing. On the sustained workload the macros are enabled in only 11 of the 5 × 68 macro-cycles of a pair (K 2, X 3, Y 2, D 2 and E 2).
 
-We clock each macro only in its enabled cycles. The clock-pin power then falls to about 11/340 of 15.8 mW, 0.5 mW, and the five gates on the free-running clock add a few tenths of a mW. That gives about 43 mW against the goal of 45.0 mW. The five macro clock buffers now sit behind the gates and switch only in enabled cycles as well, which the estimate leaves out.
+We clock each macro only in its enabled cycles. The clock-pin power then falls to about 11/340 of 15.1 mW, 0.5 mW, which gives about 43 mW against the goal of 45.0 mW. The macro gates alone gave 42.72 mW (r15). The wrapper's holding and read registers were then gated as well, because the power report of that build showed that they save far more than the hold buffers that they cost (section Further groups), and release 1.3 takes 37.76 mW.
 
 The cells take 21.8 mW, 0.71 mW of it leakage. The decomposition and the endomorphism are busy in 62 and 67 of the 68 cycles, so their unit clock gates are nearly always open and gating them harder saves little. Leakage is too small for a change of Vt to matter.
 
@@ -930,7 +930,7 @@ SRAMs in scan
 
 The macros are not in the scan chains, and the flip-flops that form ``macro_enable`` hold random values in shift. With only the test enable tied low, the gate would open whenever, for example, ``hold_valid_q`` is 1 and ``read`` is 0, and the macro would write a random word at that shift edge (design review, row P3). The ``scan_en`` term keeps the gate closed for the whole shift, so the macros see no clock edge and keep their contents through a shift, which they did not in releases 1.0 and 1.1. In a capture cycle ``scan_en`` is 0, and the macros act as in functional use on whatever the shift has loaded into the flip-flops.
 
-Note that the three unit gates work the other way round. Their test enable is ``scan_en``, so they are open in shift, because the flip-flops behind them are in chains.
+Note that the three unit gates and the two register gates of each wrapper work the other way round. Their test enable is ``scan_en``, so they are open in shift, because the flip-flops behind them are in chains.
 
 SRAM clocks in the tree
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -959,7 +959,7 @@ The SRAM step of the clock tree stage (section Clock tree) takes a gated macro a
      - the buffer
      - the buffer and the gate
 
-The tap is chosen as before, among the trunks and the nearest leaf drivers, as the net that brings the hold slack of the timed pins to 15 ps at both corners while keeping at least 100 ps of setup slack. The buffer stays because the ICGx1 alone would drive the 25 fF pin with about 300 ps of slew and 141 to 151 ps of delay at SS, against the sign-off's limit of 60 ps on clock-pin slew at TT (design review, row P1).
+The tap is chosen as before, among the trunks and the nearest leaf drivers, as the net that brings the hold slack of the timed pins to 15 ps at both corners while keeping at least 100 ps of setup slack. A trunk is a net whose loads are all buffers or other macros' gates. Without the second kind, the first macros to take a second-level net took it away from the later ones, and one macro's inputs were left at −14.9 ps of hold (r15). The buffer stays because the ICGx1 alone would drive the 25 fF pin with about 300 ps of slew and 141 to 151 ps of delay at SS, against the sign-off's limit of 60 ps on clock-pin slew at TT (design review, row P1).
 
 Hold and setup
 ~~~~~~~~~~~~~~
@@ -973,7 +973,55 @@ Further groups
 
 We gate a further group only where the sign-off's power report per instance, on the gated build, shows that it saves more than the hold buffers that it costs once the tree is built. Groups are taken largest first, and each change names the group that it answers and what it saved in a run record. No change may move a port by a cycle or change a value that the interface specifies.
 
-The read registers are the next candidate. Each wrapper's 256-bit read register loads the macro's output in every cycle, while its value is used only two cycles after a read. Their D pins are fed through the forwarding multiplexer from flip-flops on the ungated clock, so a gated leaf that arrives 20 to 40 ps later costs about as much hold on each of 1,280 short paths. That is some 1,300 to 2,600 hold cells, against 1,264 in the whole of release 1.0 (r06), so these registers are gated only if the power report shows the gain (design review, row P2).
+After the macro gates, the two largest groups on the free-running clock were each wrapper's holding register and read register, 256 flip-flops each (r15). Both load in a few cycles of a pair and take clock-pin power in every cycle. Each wrapper therefore has two more clock gates, both with ``scan_en`` as their test enable, so that their flip-flops shift like every other chain flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers
+     - why nothing at the ports changes
+   * - ``u_hold_gate``
+     - ``hold_load``
+     - ``hold_data_q``
+     - the register loaded on exactly this term before, through a multiplexer that the gate replaces
+   * - ``u_read_gate``
+     - ``read_issued_q``
+     - ``read_data_q``
+     - the register now loads only at the end of cycle c + 1 after a read in cycle c, and every reader takes the data in cycle c + 2 alone (section Memories)
+
+Between reads, ``read_data_q`` keeps the last word read, where release 1.1 loaded the macro's unchanged output in every cycle. The two differ only in the cycle after a forwarded read, when no reader looks. The locked bench, the unit testbench and the equivalence of every netlist with the RTL of 1.3 cover the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (r15 against r16)
+     - before, mW
+     - after, mW
+     - saved, mW
+   * - ``hold_data_q``, five wrappers, with their gates
+     - 1.81
+     - 0.06
+     - 1.75
+   * - ``read_data_q``, five wrappers, with their gates
+     - 1.68
+     - 0.07
+     - 1.62
+   * - clock tree buffers (412 and 469)
+     - 4.73
+     - 3.03
+     - 1.70
+   * - hold buffers (1,511 and 1,862)
+     - 0.04
+     - 0.09
+     - −0.04
+   * - whole block
+     - 42.72
+     - 37.76
+     - 4.96
+
+The clock tree saves as much as the registers, because the branches below the new gates switch only when they open. The cost is hold. The holding register drives the macro's data inputs, so those inputs now launch from a gated branch, and the macro inputs took 642 hold buffers against 95 (r16). In all the block has 351 more hold buffers, whose power is 0.04 mW. Setup slack at SS went from +41.6 to +44.2 ps, and hold at FF from +7.1 to +6.1 ps (r16). Further groups on the free-running clock are small: the largest left are the multipliers' accumulators, which are already behind their unit gates and busy in 62 and 67 of the 68 cycles.
 
 Verification
 ~~~~~~~~~~~~
@@ -986,7 +1034,7 @@ Verification
    * - unit testbench of the gated wrapper (``tests/unit/lp``, ``make lp-unit``)
      - random reads and writes, same-slot collisions and held writes in every order agree with a plain memory model, the edges at the macro's clock pin match the expected enable, and in shift mode the macro sees no edge and keeps its contents
    * - ``make lp-unit-faults``
-     - the unit testbench fails on a copy whose gate misses the drain of a held write, and on a copy without the ``scan_en`` term
+     - the unit testbench fails on a copy whose macro gate misses the drain of a held write, on one without the ``scan_en`` term, on one whose read register gate opens a cycle early, and on one whose holding register gate is always open
    * - locked bench of release 1.1, unchanged
      - every run passes on the RTL of 1.3 and on every netlist, with coverage and mutants
    * - scan shift simulation
