@@ -46,6 +46,7 @@ release_chain() {
   step eco-equiv-final make eco-equiv-final
   step eco-check-models make eco-check-models
   step eco-signoff make eco-signoff-run
+  step power-groups-selftest make power-groups-selftest
   step eco-final-checks make eco-final-checks
   step eco-scan-shift make eco-check-scan
   step eco-vt-share make eco-check-vt
