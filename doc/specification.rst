@@ -1034,7 +1034,7 @@ Verification
    * - unit testbench of the gated wrapper (``tests/unit/lp``, ``make lp-unit``)
      - random reads and writes, same-slot collisions and held writes in every order agree with a plain memory model, the edges at the macro's clock pin match the expected enable, and in shift mode the macro sees no edge and keeps its contents
    * - ``make lp-unit-faults``
-     - the unit testbench fails on a copy whose macro gate misses the drain of a held write, on one without the ``scan_en`` term, on one whose read register gate opens a cycle early, and on one whose holding register gate is always open
+     - the unit testbench fails on a copy whose macro gate misses the drain of a held write, on one without the ``scan_en`` term, on one whose read register gate opens a cycle early, on one whose holding register gate is always open, and on one whose holding register keeps bit 255 at 0
    * - locked bench of release 1.1, unchanged
      - every run passes on the RTL of 1.3 and on every netlist, with coverage and mutants
    * - scan shift simulation
