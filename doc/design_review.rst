@@ -216,3 +216,5 @@ Release 1.3 gates the SRAM clocks in a flow, hold repair and scan that were buil
      - low
      - The gate's enable is the ``ce_in`` term with ``scan_en`` low.
      - the scan shift simulation through every chain; the shift-mode check in the unit testbench of the SRAM wrapper
+
+The read and holding registers were gated after all (r16). On the build with the macro gates alone, the power report gave them 3.49 mW against 0.04 mW for all 1,511 hold buffers, and the gated build closed hold with 351 more buffers, 642 of its 1,862 on macro inputs, at +6.1 ps at FF.

@@ -191,24 +191,29 @@ The core's grid must keep its own drop within 3% less the block's share on each 
 Release 1.3
 -----------
 
-Release 1.3 is the function of release 1.1 at 1.125 GHz with the SRAM clocks gated, for less power (Kalix-MFE specification, section Release 1.3, power). It drops into the site of release 1.0. The outline, the LEF abstract, the pins and their order are those of 1.0, and every port behaves in cycles as in release 1.1. Clocks, resets, port budgets and the firmware sequence for counts per batch are those of release 1.1.
+Release 1.3 is the function of release 1.1 at 1.125 GHz with the SRAM clocks and the SRAM wrappers' holding and read registers gated, for less power (Kalix-MFE specification, section Release 1.3, power). It drops into the site of release 1.0. The outline, the LEF abstract, the pins and their order are those of 1.0, and every port behaves in cycles as in release 1.1. Clocks, resets, port budgets and the firmware sequence for counts per batch are those of release 1.1.
 
 The views of 1.3 are in ``views/1.3/``: the four timing models, the SDC of each mode and the scan chain table, all of which follow its own layout. The LEF abstract and the pin table are ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``, and the sign-off of 1.3 holds its build to them. ``make lp-handoff`` writes the views and ``make lp-views`` copies them. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_lp/`` and are not committed. The layout is new, so the core times and balances its tree to the models of 1.3, not to those of an earlier release.
 
-The core should budget power with the goal of release 1.3.
+The core should budget power with the goal of release 1.3, which the signed-off figure is within.
 
 .. list-table::
    :header-rows: 1
 
    * - power on the sustained workload
      - release 1.1
-     - release 1.3
+     - release 1.3, goal
+     - release 1.3, signed off
    * - one block
      - 57.6 mW (r12)
-     - goal at most 45.0 mW
+     - at most 45.0 mW
+     - 37.8 mW (r16)
    * - eight blocks
      - 461 mW
      - at most 360 mW
+     - 302 mW
+
+The block's static drop is 0.62% on VDD and 0.67% on VSS (r16).
 
 The core's grid must keep its own static drop within 3% less the block's share on each rail, as for the earlier releases.
 

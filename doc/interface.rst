@@ -360,4 +360,4 @@ Release 1.3 is release 1.1 implemented again for ``clk_core`` at 888.889 ps (1.1
 
 One thing changes in test. While ``scan_en`` is 1 the memories get no clock, so their contents are kept through a scan shift, which was not so in releases 1.0 and 1.1. A capture cycle (``scan_en`` = 0) clocks the memories as in functional use, so it can read or write a word. The memories are in no scan chain, as before.
 
-The goal for the block's power on the sustained workload is at most 45.0 mW at 1.125 GHz, against 57.6 mW for release 1.1 (Kalix-MFE specification, section Release 1.3, power).
+The goal for the block's power on the sustained workload is at most 45.0 mW at 1.125 GHz, against 57.6 mW for release 1.1, and release 1.3 is signed off at 37.8 mW (r16; Kalix-MFE specification, section Release 1.3, power).

@@ -130,3 +130,18 @@ Known weaknesses of the grade:
 - Setup slack at SS is +17.1 ps and hold at FF +6.7 ps, so little is left for a change.
 - 29 of the die's 330 DRC windows have not been read by any draw (r13).
 - The scan stitching's rule that keeps a synchronizer's stages together across a band boundary was exercised only by the grade's layout, where one boundary fell between the stages of the enable synchronizer (r11).
+
+Release 1.3
+-----------
+
+Release 1.3 runs the locked bench of release 1.1 unchanged on its own RTL and netlists at 888.889 ps. All twelve runs pass, the workload measures an interval of 68 cycles and a latency of 80 for every pair, coverage is 99.45% of lines and 99.14% of branches, and 28 of 30 sampled mutants and 19 of 20 in control logic are caught (r16). The equivalence checks prove the synthesized, placed and final netlists equal to the RTL of 1.3, and the four-state reset check runs on its sources (``make lp-xcheck``).
+
+The gated wrapper has a unit testbench of its own (``tests/unit/lp``, ``make lp-unit``), written from the specification. It drives 20,000 random cycles and directed cases of same-slot collisions and held writes in every order against a plain memory model, counts the edges at the macro's clock pin against the expected enable in every cycle, and checks in four shift phases, one entered with a held write pending, that the macro sees no edge and keeps every word. ``make lp-unit-faults`` requires it to fail on five faulty copies of the wrapper: a macro gate without the held write's drain, one without the ``scan_en`` term, a read register gate that opens a cycle early, a holding register gate that is always open, and a holding register whose bit 255 is held at 0. All five are caught.
+
+The sign-off configuration of 1.3 plants the same six faults in the own scripts on its layout as the grade's.
+
+Known weaknesses of release 1.3:
+
+- The bench cannot show a stuck bit 255 of the Y memory's holding register, since every valid y is below p < 2^254. The sampled mutant survives, and only the unit testbench catches the fault.
+- The unit testbench checks no macro edge in reset cycles, and it approximates the random state of shift by random inputs, since its flip-flops keep their functional state in a two-state simulator.
+- Hold at FF is +6.1 ps in the sign-off, just over the margin of 6 ps (r16).

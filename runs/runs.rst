@@ -146,3 +146,33 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      -
      -
+   * - `r14 <r14_power_baseline.rst>`_
+     - cdf8c98
+     - release 1.3: power of release 1.1 by sign-off group, module and register group, from r12's sign-off run
+     -
+     -
+     -
+     -
+     -
+     - 49,754
+     - 7,965
+   * - `r15 <r15_release_1_3_layout.rst>`_
+     - ee87073
+     - release 1.3 with the macro gates alone: the SRAM clock step's first tree (one macro left at −14.9 ps of input hold) and the fixed one, routed, GDS, whole sign-off (FAIL on record alone; 42.72 mW)
+     - +41.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 48,528
+     - 7,881
+   * - `r16 <r16_release_1_3_register_gates.rst>`_
+     - d2ad0c7
+     - release 1.3 with the holding and read registers gated as well: routed, GDS, whole sign-off (FAIL on record alone; 37.76 mW)
+     - +44.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 48,633
+     - 7,831
