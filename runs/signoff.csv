@@ -62,3 +62,24 @@ kalix_mfe_1333,setup_slack_ns,0.017067
 kalix_mfe_1333,synth_cells,43165
 kalix_mfe_1333,timed_endpoints,44059
 kalix_mfe_1333,wire_length_um,534741
+kalix_mfe_lp,bench_cycles_per_pair,68
+kalix_mfe_lp,bench_digit_width,8
+kalix_mfe_lp,bench_latency_max_cycles,80
+kalix_mfe_lp,bench_latency_min_cycles,80
+kalix_mfe_lp,cell_area_um2,7830.76
+kalix_mfe_lp,core_area_um2,28672.7
+kalix_mfe_lp,die_area_um2,29431.9
+kalix_mfe_lp,digit_width,8
+kalix_mfe_lp,excepted_endpoints,820
+kalix_mfe_lp,exceptions,7
+kalix_mfe_lp,hold_slack_ns,0.006053
+kalix_mfe_lp,latency_over_640_per_w,0
+kalix_mfe_lp,latency_spread_cycles,0
+kalix_mfe_lp,max_delays_ns,10.8889
+kalix_mfe_lp,pair_interval_over_640_per_w,-12
+kalix_mfe_lp,period_ns,0.888889
+kalix_mfe_lp,power_mw,37.763
+kalix_mfe_lp,setup_slack_ns,0.044241
+kalix_mfe_lp,synth_cells,42668
+kalix_mfe_lp,timed_endpoints,42784
+kalix_mfe_lp,wire_length_um,521558
