@@ -28,12 +28,19 @@ The sign-off command's verdicts in that run:
 
 The three released layouts rebuilt byte for byte, so the SRAM clock step's gated path and the runners' chains left them as they were. Release 1.3's layout is the one of r16, with the same figures: 37.76 mW, setup +44.2 ps, hold +6.1 ps at FF, IR drop 0.62% and 0.67%. Every own script passed in the run, among them the taps report, the power breakdown of the run (``make lp-power-groups``, every sum within 0.5% of the sign-off's figures) and its self-test on release 1.1's run, the unit testbench of the gated wrapper and its faulty copies, the equivalence of the synthesized, placed and final netlists, the timing models (within 1.0 ps), the scan shift and the Vt share.
 
-The record of release 1.3 that this run wrote was added to ``runs/signoff.csv`` in the release commit, and the release bars were then run on the same build.
+The record of release 1.3 that this run wrote was added to ``runs/signoff.csv`` in the release commit 6727825. ``signoff run signoff/kalix_mfe_lp.toml --release`` on that commit, with the same build, took 24 minutes, compared the record and the lock, and found nothing pending::
+
+    SIGNOFF PASS kalix_mfe_lp: 31 passed; not applicable: frozen, antenna, levels
 
 DRC
 ---
 
-The sign-off's DRC check is the DRC sign-off of release 1.3. Each run draws 66 of the die's 330 windows. The clean-checkout run read 66 (``tests/checks/eco_drc_windows.py --all-windows`` over its folder), with no marker outside the 17 rules that stock blocks break too. The other 264 windows were not read on this layout.
+The sign-off's DRC check is the DRC sign-off of release 1.3. Each run draws 66 of the die's 330 windows. The clean-checkout run and the release run read the same 66 (``tests/checks/eco_drc_windows.py --all-windows`` over both folders: 264 of 330 unread), with no marker outside the 17 rules that stock blocks break too. The other 264 windows were not read on this layout.
+
+CI
+--
+
+A clean clone of the release commit passed ``make ci`` (``.ci/run``, empty home): ``ci: 46 passed, 0 failed`` in 640 seconds, run beside the release bars.
 
 Not run
 -------

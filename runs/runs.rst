@@ -178,7 +178,7 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 7,831
    * - `r17 <r17_release_1_3.rst>`_
      - d0a3cb8
-     - release 1.3: make signoff of releases 1.0, 1.1, speed grade 1333 and release 1.3 in a clean checkout (PASS, 1.3's record written)
+     - release 1.3: make signoff of releases 1.0, 1.1, speed grade 1333 and release 1.3 in a clean checkout (PASS, 1.3's record written), and 1.3's release bars on 6727825 (PASS)
      - +44.2
      - 0
      - +6.1
