@@ -36,3 +36,17 @@ proc timing_summary {label} {
   set tns [sta::total_negative_slack_cmd max]
   puts [format "%s: WNS %.1f ps, TNS %.1f ps" $label [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
 }
+
+# SPARE CELLS
+# The spare clusters are fixed in place, and their combinational cells and tie cells are kept as they are,
+# so that repair neither resizes nor removes cells whose outputs are open.
+proc keep_spares {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_dff [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {$kept} { puts "spare cells: $kept kept as they are" }
+}

@@ -14,12 +14,158 @@ set_dont_use $::env(DONT_USE_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set block [ord::get_db_block]
+keep_spares
 stage_cell_count "before the clock tree"
 
 # PORT BUFFERS
 # Every port that switches meets a buffer before any logic. Constant and clock ports are left out.
 buffer_ports -inputs -outputs
 stage_cell_count "with port buffers"
+
+# PORT BUFFERS BEHIND A MACRO
+# A west pin behind a macro that lies flush with the core's edge has no row within the detailed placer's
+# reach, so its buffer is placed beside the input stream register of its bit, in the same row of its slice
+# and west of the register (or east of the column, for a handshake pin), legalized, and fixed there.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc row_spans {} {
+  set spans {}
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x y
+    dict lappend spans $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
+  }
+  return $spans
+}
+
+proc free_site {spans taken y target width} {
+  set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set best ""
+  foreach span [dict get $spans $y] {
+    lassign $span low high
+    for {set step 0} {$step < 200} {incr step} {
+      foreach x [list [expr {$target - $step * $site_width}] [expr {$target + $step * $site_width}]] {
+        set x [expr {$low + ($x - $low) / $site_width * $site_width}]
+        if {$x < $low || $x + $width > $high} { continue }
+        set clear 1
+        foreach used [dict get $taken $y] {
+          if {$x < [lindex $used 1] && $x + $width > [lindex $used 0]} { set clear 0; break }
+        }
+        if {$clear} {
+          if {$best eq "" || abs($x - $target) < abs([lindex $best 0] - $target)} { set best [list $x $y] }
+          break
+        }
+      }
+      if {$best ne ""} { break }
+    }
+  }
+  return $best
+}
+
+proc place_port_buffers_behind_macros {table_file} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set flush {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] - $halo <= [$core xMin]} {
+      lappend flush [$inst getBBox]
+    }
+  }
+  if {![llength $flush]} { return }
+  set registers {}
+  set fp [open $table_file]
+  gets $fp
+  while {[gets $fp line] >= 0} {
+    lassign [split $line ,] group bit slice row instance x y
+    if {$group eq "input_stream"} { dict set registers $bit [list $slice $row $x $y] }
+  }
+  close $fp
+  set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+
+  # Buffers behind the column, with the row of the register (or of the pin) first
+  set wanted {}
+  foreach bterm [$block getBTerms] {
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    if {[$box xMin] != [$die xMin]} { continue }
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set behind ""
+    foreach macro $flush {
+      if {$pin_y >= [$macro yMin] - $halo && $pin_y <= [$macro yMax] + $halo} { set behind $macro }
+    }
+    if {$behind eq ""} { continue }
+    set buffer [port_buffer $bterm]
+    if {$buffer eq ""} { error "port buffers: no buffer on [$bterm getName]" }
+    if {[regexp {^in_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      lassign [dict get $registers $bit] slice row x y
+      set target [expr {[ord::microns_to_dbu $x] - [[$buffer getMaster] getWidth] - 2 * $site_width}]
+      set first [expr {$slice * $rows / 256}]
+      set last [expr {($slice + 1) * $rows / 256 - 1}]
+      set order [list $row]
+      for {set other $first} {$other <= $last} {incr other} {
+        if {$other != $row} { lappend order $other }
+      }
+    } else {
+      set target [expr {[$behind xMax] + $halo}]
+      set row [expr {([$core yMax] - $pin_y) / $row_height}]
+      set order [list $row [expr {$row - 1}] [expr {$row + 1}]]
+    }
+    lappend wanted [list $buffer $target $order [$bterm getName]]
+  }
+  if {![llength $wanted]} { return }
+
+  # Free sites from every placed cell, the new buffers left out
+  set spans [row_spans]
+  set taken {}
+  foreach y [dict keys $spans] { dict set taken $y {} }
+  set moving [lmap item $wanted { lindex $item 0 }]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [lsearch -exact $moving $inst] >= 0} { continue }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+      if {[dict exists $taken $y]} { dict lappend taken $y [list [$box xMin] [$box xMax]] }
+    }
+  }
+
+  foreach item $wanted {
+    lassign $item buffer target order port
+    set width [[$buffer getMaster] getWidth]
+    set best ""
+    foreach row $order {
+      set y [expr {[$core yMax] - ($row + 1) * $row_height}]
+      if {![dict exists $spans $y]} { continue }
+      set site [free_site $spans $taken $y $target $width]
+      if {$site ne "" && ($best eq "" || abs([lindex $site 0] - $target) < abs([lindex $best 0] - $target))} {
+        set best $site
+      }
+      if {$best ne "" && abs([lindex $best 0] - $target) <= 8 * $site_width} { break }
+    }
+    if {$best eq ""} { error "port buffers: no free site in the rows of $port" }
+    lassign $best x y
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] rx ry
+      if {$ry == $y} { $buffer setOrient [$row getOrient]; break }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+  }
+  puts "port buffers: [llength $wanted] behind a macro placed beside their registers and fixed"
+}
+place_port_buffers_behind_macros $::env(SLICE_TABLE)
 
 # SCAN ENABLE TREE
 # The enable is free in the shift scenes, so repair would otherwise rebuild its tree.

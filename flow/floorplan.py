@@ -157,8 +157,21 @@ def place_pin(name, layer_name, side, position):
 
 horizontal_layers = config["IO_PLACER_H"].split()
 vertical_layers = config["IO_PLACER_V"].split()
+
+# A west pin behind a macro that lies flush with the core's west edge goes on the upper layer, since the
+# macro blocks the lower one; its wire reaches the stream register east of the column over the macro.
+flush_spans = [(y - halo, y + macro_height + halo) for name, (x, y) in placements.items()
+               if x - core[0] < 1e-6]
+
+
+def west_layer(y):
+    if any(low <= y <= high for low, high in flush_spans):
+        return horizontal_layers[1]
+    return horizontal_layers[0]
+
+
 for bit in range(256):
-    place_pin("in_data[%d]" % bit, horizontal_layers[0], "west", slice_centre(bit))
+    place_pin("in_data[%d]" % bit, west_layer(slice_centre(bit)), "west", slice_centre(bit))
     place_pin("out_data[%d]" % bit, horizontal_layers[0], "east", slice_centre(bit))
 for bit in range(68):
     place_pin("out_digits[%d]" % bit, horizontal_layers[1], "east", slice_centre(bit))
@@ -166,8 +179,8 @@ for bit in range(68):
 # Handshakes sit on the line between slices 127 and 128, a few tracks either side of it.
 middle = slice_boundary(128)
 handshake_offset = 0.096
-place_pin("in_valid", horizontal_layers[0], "west", middle + handshake_offset)
-place_pin("in_ready", horizontal_layers[0], "west", middle - handshake_offset)
+place_pin("in_valid", west_layer(middle + handshake_offset), "west", middle + handshake_offset)
+place_pin("in_ready", west_layer(middle - handshake_offset), "west", middle - handshake_offset)
 place_pin("out_valid", horizontal_layers[0], "east", middle + handshake_offset)
 place_pin("out_ready", horizontal_layers[0], "east", middle - handshake_offset)
 

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+keep_spares
 stage_cell_count "before global route"
 
 # GLOBAL ROUTE

@@ -12,6 +12,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+keep_spares
 stage_cell_count "routed"
 
 # EXTRACTED TIMING

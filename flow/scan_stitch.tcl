@@ -215,12 +215,15 @@ proc scan::buffer_tree {port_net buffer_master fanout} {
   return $buffers
 }
 
+# Spare flip-flops stay out of the chains until a metal change puts one to use.
+proc scan::spare {inst} { string match spare_* [$inst getName] }
+
 # STITCHING
 proc scan::stitch {core_chains first_stage_pattern report_file} {
   set block [ord::get_db_block]
   set domains {}
   foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} { continue }
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [scan::spare $inst]} { continue }
     set port [scan::clock_port [$inst findITerm CLK]]
     if {$port eq ""} { error "scan: no clock port found for [$inst getName]" }
     dict lappend domains $port $inst
@@ -366,7 +369,7 @@ proc scan::restitch_by_leaf {core_chains first_stage_pattern report_file} {
 
   set domains {}
   foreach inst [$block getInsts] {
-    if {![regexp {^SDF} [[$inst getMaster] getName]]} { continue }
+    if {![regexp {^SDF} [[$inst getMaster] getName]] || [scan::spare $inst]} { continue }
     set port [scan::clock_port [$inst findITerm CLK]]
     if {$port eq ""} { error "scan: no clock port found for [$inst getName]" }
     dict lappend domains $port $inst

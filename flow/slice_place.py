@@ -94,6 +94,19 @@ def row_y(index):
     return core.yMax() - (index + 1) * row_height
 
 
+# INPUTS BEHIND A MACRO
+# Where a macro lies flush with the core's west edge, no row of a slice behind it reaches the edge. The
+# input stream register of such a slice sits east of the column instead, next to the macros' write pins,
+# with room to its west for the port buffer that the tree stage places beside it.
+flush_west = [name for name in lib.WEST_MACROS if macros[name].getBBox().xMin() - halo <= core.xMin()]
+behind_x = max([macros[name].getBBox().xMax() for name in flush_west] or [0]) + halo + 8 * site_width
+
+
+def open_at_west_edge(first, last):
+    return any(start <= core.xMin() for index in range(first, last + 1)
+               for start, end, orient in segments.get(row_y(index), []))
+
+
 # PLACEMENT
 found = lib.find_slice_registers(block)
 table = []
@@ -111,6 +124,8 @@ for label, unit, register in lib.SLICE_REGISTERS:
             target = target_x
         index = min(bit, slice_count - 1)
         first, last = lib.slice_rows(index, row_count, slice_count)
+        if label == "input_stream" and flush_west and not open_at_west_edge(first, last):
+            target = behind_x
         order = [first + min(row_offset, last - first)] + list(range(first, last + 1))
         choice = None
         for row in order:

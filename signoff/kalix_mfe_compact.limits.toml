@@ -1,0 +1,121 @@
+# Kalix-MFE release 1.4, compact derivative of release 1.3, one flat level in ASAP7
+kind = "block"
+kit = "asap7"
+
+# planned 50,000 placed cells; ceiling at twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# SRAM power at full rate
+[power]
+macro_mw = { fakeram7_64x256 = 4.0 }
+
+# CLOCKS, FUNCTIONAL
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.888889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk_fab"]
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+# CLOCKS, SCAN SHIFT
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk_fab"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# WEST STREAM
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# EAST STREAM
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# AHB-LITE
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# RESETS, synchronous to their own clocks
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rst_fab_n"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# SCAN SHIFT, every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# DRIVERS AND LOADS, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# THROUGHPUT AND LATENCY, from the workload run
+[[goal]]
+figure = "digit_width"
+value = "bench_digit_width"
+min = 6
+max = 12
+
+[[goal]]
+figure = "pair_interval_over_640_per_w"
+value = "bench_cycles_per_pair - 640.0 / bench_digit_width"
+max = 4.0
+
+[[goal]]
+figure = "latency_over_640_per_w"
+value = "bench_latency_max_cycles - 640.0 / bench_digit_width"
+max = 16.0
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_latency_max_cycles - bench_latency_min_cycles"
+max = 0.0
+
+# OUTLINE, derivative for a smaller site
+# at most 80% of release 1.0's die of 29,431.9 um2, height 1.5 times the width
+[[goal]]
+figure = "die_area_um2"
+max = 23545.5
+
+# POWER, on the sustained workload at the signed-off period
+[[goal]]
+figure = "power_mw"
+max = 45.0
