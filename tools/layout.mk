@@ -12,6 +12,7 @@ PYTHON        ?= python3
 SCAN_DIR  := $(LAYOUT_ROOT)/scan
 FP_DIR    := $(LAYOUT_ROOT)/floorplan
 SLICE_DIR := $(LAYOUT_ROOT)/slices
+SPARE_DIR := $(LAYOUT_ROOT)/spares
 PDN_DIR   := $(LAYOUT_ROOT)/pdn
 PLACE_DIR := $(LAYOUT_ROOT)/place
 ROUTE_DIR := $(LAYOUT_ROOT)/route_estimate
@@ -57,6 +58,7 @@ STAGE_SETTINGS_floorplan := TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR PLACE_S
   MACRO_HALO MACRO_WEST_OFFSET MACRO_EAST_OFFSET MACRO_PIN_CHANNEL TAPCELL_DISTANCE TAP_CELL_NAME \
   SLICE_COUNT IO_PLACER_H IO_PLACER_V NUM_CORES
 STAGE_SETTINGS_slices    := SLICE_COUNT MACRO_HALO MACRO_PIN_CHANNEL
+STAGE_SETTINGS_spares    := SPARE_PITCH SPARE_CELLS SPARE_REACH
 STAGE_SETTINGS_pdn       := PDN_RAIL_WIDTH PDN_HORIZONTAL_WIDTH PDN_HORIZONTAL_PITCH PDN_VERTICAL_WIDTH PDN_VERTICAL_PITCH \
   PDN_VERTICAL_OFFSET PDN_CUT_PITCH SUPPLY_LAYERS PDN_PIN_LAYER MACRO_HALO NUM_CORES
 STAGE_SETTINGS_place     := LIB_FILES SET_RC_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS PLACE_DENSITY \
@@ -95,7 +97,7 @@ define timed
 	if [ $$status -ne 0 ]; then echo "stage failed, see $(1)/log.txt"; exit $$status; fi
 endef
 
-.PHONY: layout scan floorplan slices pdn place cts global-route route route-repair final-timing gds layout-picture route-estimate layout-checks final-checks layout-check-selftest layout-summary eqcheck-layout
+.PHONY: layout scan floorplan slices spares pdn place cts global-route route route-repair final-timing gds layout-picture route-estimate layout-checks final-checks layout-check-selftest layout-summary eqcheck-layout
 
 layout: place layout-picture layout-checks gds final-timing final-checks layout-summary
 
@@ -134,9 +136,17 @@ slices: $(SLICE_DIR)/slices.def
 $(SLICE_DIR)/slices.def: $(FP_DIR)/floorplan.def flow/slice_place.py flow/layout_lib.py $(SETTINGS_DIR)/slices.txt
 	$(call timed,$(SLICE_DIR),$(PNR_PY) flow/slice_place.py $< $@)
 
+# SPARE CELLS
+# Only a layout whose settings name spare cells has this stage; the power grid then starts from it.
+spares: $(SPARE_DIR)/spares.def
+$(SPARE_DIR)/spares.def: $(SLICE_DIR)/slices.def flow/spare_cells.py flow/layout_lib.py $(SETTINGS_DIR)/spares.txt
+	$(call timed,$(SPARE_DIR),$(PNR_PY) flow/spare_cells.py $< $@)
+
+PDN_INPUT_DEF := $(if $(SPARE_CELLS),$(SPARE_DIR)/spares.def,$(SLICE_DIR)/slices.def)
+
 # POWER GRID
 pdn: $(PDN_DIR)/pdn.def
-$(PDN_DIR)/pdn.def: $(SLICE_DIR)/slices.def flow/pdn.tcl flow/common.tcl $(SETTINGS_DIR)/pdn.txt
+$(PDN_DIR)/pdn.def: $(PDN_INPUT_DEF) flow/pdn.tcl flow/common.tcl $(SETTINGS_DIR)/pdn.txt
 	$(call timed,$(PDN_DIR),INPUT_DEF=$< $(PNR) flow/pdn.tcl)
 
 # PLACEMENT AND SCAN STITCHING
@@ -150,7 +160,7 @@ cts: $(CTS_DIR)/cts.def
 $(CTS_DIR)/cts.def: $(PLACE_DIR)/placed.def flow/cts.tcl flow/scenes.tcl flow/common.tcl flow/scan_stitch.tcl \
   flow/hold_table.tcl $(SETTINGS_DIR)/cts.txt \
   $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
-	$(call timed,$(CTS_DIR),INPUT_DEF=$< $(PNR) flow/cts.tcl)
+	$(call timed,$(CTS_DIR),INPUT_DEF=$< SLICE_TABLE=$(SLICE_DIR)/slice_sites.csv $(PNR) flow/cts.tcl)
 
 # GLOBAL ROUTE, REPAIR ON IT AND ANTENNAS
 global-route: $(GRT_DIR)/global.odb
