@@ -13,6 +13,7 @@ SIGNAL_TOP_LAYER = "M7"
 PIN_TOLERANCE_UM = 0.07
 FLUSH_UM = 0.01
 PASS_CELLS = ("BUF", "HB", "INV", "CKINV", "CKBUF")
+SPARE_PREFIX = "spare_"
 
 
 def bus(name, width):
@@ -47,17 +48,20 @@ def check_outline(report, settings, design, macros, scan_area):
     x1, y1, x2, y2, _ = files.core_box(design)
     report.check(all(abs(a - b) < 1e-3 for a, b in zip((x1, y1, x2, y2), fixed_core)),
                  "core %.3f %.3f %.3f %.3f um as the settings fix it (%s)" % (x1, y1, x2, y2, settings["CORE_AREA"]))
-    core_area = (x2 - x1) * (y2 - y1)
+
+    # Utilization and aspect are those of the outline in the settings, which the two lines above hold the
+    # layout to, so a changed outline in the settings shows on the line that it breaks.
+    core_area = (fixed_core[2] - fixed_core[0]) * (fixed_core[3] - fixed_core[1])
     macro_area = sum(macros[c.master].width * macros[c.master].height
                      for c in design.components.values() if macros[c.master].cls.startswith("BLOCK"))
     utilization = 100.0 * (scan_area + macro_area) / core_area
     target = float(settings["CORE_UTILIZATION"])
     tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
     report.check(abs(utilization - target) <= tolerance,
-                 "starting utilization %.2f%% within %.1f point of %.0f%% (%.1f um2 of cells and %.1f of macros over %.1f)"
+                 "starting utilization %.2f%% within %.1f point of %g%% (%.1f um2 of cells and %.1f of macros over %.1f)"
                  % (utilization, tolerance, target, scan_area, macro_area, core_area))
-    width = die[2] - die[0]
-    height = die[3] - die[1]
+    width = fixed_die[2] - fixed_die[0]
+    height = fixed_die[3] - fixed_die[1]
     aspect = float(settings["DIE_ASPECT_RATIO"])
     report.check(abs(height / width - aspect) < 1e-3, "die %.3f x %.3f um, height over width %.4f" % (width, height, height / width))
 
@@ -318,7 +322,11 @@ class Netlist:
 
 def check_scan(report, settings, design, macros):
     netlist = Netlist(design, macros)
-    flops = [name for name, c in design.components.items() if c.master.startswith("SDF")]
+    # Spare flip-flops are scan cells too, but stay out of the chains, with SI, SE and D tied low, until an ECO
+    # takes one.
+    spares = {name for name, c in design.components.items()
+              if c.master.startswith("SDF") and files.plain(name).startswith(SPARE_PREFIX)}
+    flops = [name for name, c in design.components.items() if c.master.startswith("SDF") and name not in spares]
     first_stage = re.compile(settings["SYNC_FIRST_STAGE"])
     core_chains = int(settings["SCAN_CORE_CHAINS"])
     domains = {flop: netlist.clock_port(flop) for flop in flops}
@@ -366,6 +374,10 @@ def check_scan(report, settings, design, macros):
     counted = [flop for chain in chains for flop in chain]
     report.check(len(counted) == len(set(counted)) == len(flops),
                  "every scan flop in exactly one chain (%d flops, %d in chains)" % (len(flops), len(counted)))
+    if spares:
+        stitched = [files.plain(flop) for flop in counted if flop in spares]
+        report.check(not stitched, "%d spare flip-flops outside every chain (%d in one%s)"
+                     % (len(spares), len(stitched), ", first " + stitched[0] if stitched else ""))
     for index, chain in enumerate(chains):
         want = "clk_core" if index < core_chains else "clk_fab"
         mixed = [f for f in chain if domains.get(f) != want]
@@ -387,7 +399,7 @@ def check_scan(report, settings, design, macros):
     scan_en = design.pins.get("scan_en")
     if report.check(scan_en is not None, "port scan_en exists"):
         reached = netlist.forward(scan_en.net, lambda inst, pin: inst != "PIN" and pin == "SE")
-        se_flops = {inst for inst, _ in reached if design.components[inst].master.startswith("SDF")}
+        se_flops = {inst for inst, _ in reached if design.components[inst].master.startswith("SDF")} - spares
         report.check(se_flops == set(flops), "scan_en reaches the SE pin of every scan flop (%d of %d)" % (len(se_flops), len(flops)))
         direct = netlist.loads(scan_en.net)
         buffered = all(inst != "PIN" and design.components[inst].master.startswith(PASS_CELLS) for inst, _ in direct)

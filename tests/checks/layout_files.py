@@ -11,8 +11,8 @@ class CheckError(Exception):
 
 
 # SETTINGS
-def read_settings(path):
-    """Variables of a make include, with $(NAME) expanded from the file or the environment."""
+def read_settings_raw(path):
+    """Variables of a make include as written, after those of any file that it includes."""
     if not os.path.exists(path):
         raise CheckError("no settings file %s" % path)
     text = open(path).read().replace("\\\n", " ")
@@ -21,9 +21,21 @@ def read_settings(path):
     for line in text.splitlines():
         if line.lstrip().startswith("#"):
             continue
+        # A settings file that includes another takes its values first, as make does, paths from the
+        # project's root.
+        included = re.match(r"^\s*include\s+(\S+)\s*$", line)
+        if included:
+            values.update(read_settings_raw(included.group(1)))
+            continue
         match = pattern.match(line)
         if match:
             values[match.group(1)] = match.group(2)
+    return values
+
+
+def read_settings(path):
+    """Variables of a make include, with $(NAME) expanded from the file or the environment."""
+    values = read_settings_raw(path)
 
     def expand(value, depth=0):
         if depth > 10:

@@ -6,6 +6,9 @@ import subprocess
 import sys
 
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, CHECK_DIR)
+import layout_files as files
+import slice_check
 
 
 def run_check(script, arguments):
@@ -16,7 +19,7 @@ def run_check(script, arguments):
 
 
 def move_component(text, name, dx, dy):
-    pattern = re.compile(r"(- %s \S+ \+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))" % re.escape(name))
+    pattern = re.compile(r"(- %s \S+ (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))" % re.escape(name))
     match = pattern.search(text)
     if not match:
         raise RuntimeError("component %s not found" % name)
@@ -35,6 +38,50 @@ def swap_pin_places(text, first, second):
     for name in (first, second):
         text = re.sub(pattern % re.escape(name), lambda m: m.group(1) + places[name] + m.group(3), text, count=1, flags=re.S)
     return text
+
+
+def settings_copy(path, work, name, values):
+    """A copy of the settings with some variables set again at its end, where they override the included files."""
+    copy = os.path.join(work, name)
+    with open(copy, "w") as out:
+        out.write(open(path).read().rstrip("\n") + "\n\n")
+        for key, value in values.items():
+            out.write("export %s = %s\n" % (key, value))
+    return copy
+
+
+def taller_outline(settings, design, macros, scan_area):
+    """Die and core grown north by the fewest rows, two or more, that put the utilization out of tolerance."""
+    die = [float(value) for value in settings["DIE_AREA"].split()]
+    core = [float(value) for value in settings["CORE_AREA"].split()]
+    height = files.core_box(design)[4]
+    macro_area = sum(macros[c.master].width * macros[c.master].height
+                     for c in design.components.values() if macros[c.master].cls.startswith("BLOCK"))
+    target = float(settings["CORE_UTILIZATION"])
+    tolerance = float(settings["CORE_UTILIZATION_TOLERANCE"])
+    rows = 2
+    while rows < 1000:
+        area = (core[2] - core[0]) * (core[3] - core[1] + rows * height)
+        utilization = 100.0 * (scan_area + macro_area) / area
+        if abs(utilization - target) > tolerance:
+            break
+        rows += 1
+    grow = rows * height
+    return rows, utilization, {"DIE_AREA": "%g %g %.3f %.3f" % (die[0], die[1], die[2], die[3] + grow),
+                               "CORE_AREA": "%g %g %.3f %.3f" % (core[0], core[1], core[2], core[3] + grow)}
+
+
+def port_buffer_behind_macro(settings, design, macros):
+    """The first in_data port buffer behind a macro at the core's west edge, a fixed one if there is one."""
+    found = []
+    for bit, (pin, _) in sorted(slice_check.pins_behind_west_macros(settings, design, macros).items()):
+        loads = [inst for inst, _ in design.nets.get(pin.net, []) if inst != "PIN"]
+        if len(loads) == 1 and design.components[loads[0]].master.startswith(slice_check.BUFFER_CELLS):
+            found.append((design.components[loads[0]].status != "FIXED", bit, design.components[loads[0]]))
+    if not found:
+        return None, None
+    _, bit, buffer = min(found, key=lambda item: item[:2])
+    return bit, buffer
 
 
 def main():
@@ -75,6 +122,19 @@ def main():
                                                              "--def", shifted], 1))
     cases.append(("slice", "a missing table", ["--settings", args.settings, "--table", os.path.join(args.work, "none.csv"),
                                                 "--def", args.def_file], 2))
+    values = files.read_settings(args.settings)
+    macros = files.read_lef(files.library_paths(values))
+    design = files.read_def(args.def_file)
+    bit, buffer = port_buffer_behind_macro(values, design, macros)
+    if buffer is not None:
+        buffer_moved = os.path.join(args.work, "port_buffer_out_of_slice.def")
+        core = files.core_box(design)
+        step = 3 * row_height if buffer.y + 4 * core[4] <= core[3] else -3 * row_height
+        open(buffer_moved, "w").write(move_component(text, buffer.name, 0, step))
+        cases.append(("slice", "the port buffer of in_data[%d] 3 rows out of its slice" % bit,
+                      slice_args + ["--def", buffer_moved], 1, r"^FAIL: \d+ in_data port buffers behind the west macro column"))
+    elif slice_check.pins_behind_west_macros(values, design, macros):
+        print("note: no port buffers behind the west macro column in this layout, so no case moves one")
 
     # FLOORPLAN CHECK
     floorplan_args = ["--settings", args.settings, "--scan-area", args.scan_area]
@@ -95,10 +155,22 @@ def main():
     open(area, "w").writelines(lines)
     cases.append(("floorplan", "a netlist 5% larger than the outline", ["--settings", args.settings, "--scan-area", area,
                                                                          "--def", args.def_file], 1))
-    settings = os.path.join(args.work, "config_m8.mk")
-    open(settings, "w").write(re.sub(r"(export MAX_ROUTING_LAYER\s*=\s*)M7", r"\1M8", open(args.settings).read()))
+    settings = settings_copy(args.settings, args.work, "config_m8.mk", {"MAX_ROUTING_LAYER": "M8"})
     cases.append(("floorplan", "signals allowed on M8", ["--settings", settings, "--scan-area", args.scan_area,
                                                          "--def", args.def_file], 1))
+    scan_area = float(dict(line.split()[:2] for line in open(args.scan_area) if line.strip())["cell_area_um2"])
+    rows, utilization, outline = taller_outline(values, design, macros, scan_area)
+    settings = settings_copy(args.settings, args.work, "config_taller.mk", outline)
+    cases.append(("floorplan", "an outline %d rows taller (%.2f%% utilization)" % (rows, utilization),
+                  ["--settings", settings, "--scan-area", args.scan_area, "--def", args.def_file], 1,
+                  r"^FAIL: starting utilization "))
+    # The die alone grows east by four rows' height, so only its aspect and the layout's die disagree.
+    die = [float(value) for value in values["DIE_AREA"].split()]
+    wide = "%g %g %.3f %g" % (die[0], die[1], die[2] + 4 * files.core_box(design)[4], die[3])
+    settings = settings_copy(args.settings, args.work, "config_aspect.mk", {"DIE_AREA": wide})
+    cases.append(("floorplan", "a die %s um, its aspect off %s" % (wide, values["DIE_ASPECT_RATIO"]),
+                  ["--settings", settings, "--scan-area", args.scan_area, "--def", args.def_file], 1,
+                  r"^FAIL: die .* height over width "))
     # A placed layout has no routing, so one wire is added to the first net that the NETS section lists.
     high_wire = os.path.join(args.work, "signal_wire_m8.def")
     first_net = text.index(" + USE SIGNAL", text.index("\nNETS "))
@@ -110,9 +182,14 @@ def main():
     cases.append(("floorplan", "a scan chain cut before its port", floorplan_args + ["--def", broken], 1))
 
     wrong = 0
-    for check, label, arguments, expected in cases:
+    for check, label, arguments, expected, *line in cases:
         code, failures = run_check("%s_check.py" % check, arguments)
         good = code == expected if expected == 0 else code != 0 and (expected != 2 or code == 2)
+        # A case that names its line passes only when that line is among the failures, and reports it.
+        if line:
+            named = [text for text in failures if re.search(line[0], text)]
+            good = good and bool(named)
+            failures = named or ["no failure matches %s" % line[0]]
         print("%s: %s check on %s: exit %d, expected %s%s" % ("ok" if good else "WRONG", check, label, code,
               "0" if expected == 0 else "non-zero", "; " + failures[0] if failures else ""))
         wrong += not good

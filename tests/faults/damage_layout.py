@@ -63,9 +63,19 @@ def swap_flavour(text):
     return text[:start] + body + text[end:]
 
 
+def untie_spare(text):
+    start = text.index("\nNETS ")
+    match = re.compile(r" \( (spare_\d{2}_\d{2}_nand2_0) A \)").search(text, start)
+    if not match:
+        sys.exit("no spare NAND input in the NETS section")
+    print("input A of %s taken off its tie net" % match.group(1))
+    return text[:match.start()] + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["register-off-site", "register-out-of-slice", "signal-wire-m8", "slvt-share"])
+    parser.add_argument("fault", choices=["register-off-site", "register-out-of-slice", "signal-wire-m8", "slvt-share",
+                                                      "spare-untied"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", default="")
     parser.add_argument("--slices", type=int, default=256)
@@ -77,6 +87,8 @@ def main():
         text = move_register(text, args, units)
     elif args.fault == "signal-wire-m8":
         text = raise_wire(text)
+    elif args.fault == "spare-untied":
+        text = untie_spare(text)
     else:
         text = swap_flavour(text)
 
