@@ -19,10 +19,19 @@ export CORE_UTILIZATION_TOLERANCE = 0.5
 export MACRO_WEST_OFFSET    = 0
 
 # SPARE CELLS
-# One cluster at each point of a regular grid over the standard-cell rows, tied low, outputs open.
-export SPARE_PITCH          = 15.12
+# One cluster at each point of a regular grid over the standard-cell rows, tied low, outputs open. A row of
+# the grid runs along the two rows between the halos of K and X (y 93.69 um), and two pitches further north
+# another runs along the two rows between Y and D (y 117.45 um), so that no strip of rows between macros lies
+# far from a cluster.
+export SPARE_PITCH_X        = 17.28
+export SPARE_PITCH_Y        = 11.88
+export SPARE_ROW_Y          = 93.69
 export SPARE_CELLS          = TIELOx1_ASAP7_75t_L:tie NAND2x1_ASAP7_75t_L:nand2_0 NAND2x1_ASAP7_75t_L:nand2_1 \
                                NOR2x1_ASAP7_75t_L:nor2_0 NOR2x1_ASAP7_75t_L:nor2_1 INVx1_ASAP7_75t_L:inv_0 \
                                INVx1_ASAP7_75t_L:inv_1 AOI22x1_ASAP7_75t_L:aoi22 XOR2x1_ASAP7_75t_L:xor2 \
                                BUFx2_ASAP7_75t_L:buf SDFHx1_ASAP7_75t_L:dff
 export SPARE_REACH          = 6
+# Largest Manhattan distance from any standard-cell site to the nearest spare of each type, which the spare
+# check holds the layout to. It is 20.4 um at the core's corners and west edge, against 14.6 um (half of each
+# pitch) between grid points on open rows.
+export SPARE_MAX_DISTANCE   = 21

@@ -20,10 +20,10 @@ timing_summary "global placement"
 write_def $out/global.def
 
 # SPARE FLIP-FLOPS BESIDE THE REGISTER BLOCK
-# A spare flip-flop takes the clock of the nearest register of the block, clk_core or clk_fab, and always
-# the ungated port net, so that no spare is an unclocked register and the tree builder times it like any
-# sink. The spare nearest the centre of the clk_fab registers takes clk_fab in any case, since the core's
-# registers crowd round the register block.
+# Every spare flip-flop is clocked from an ungated port net, so that no spare is an unclocked register and
+# the tree builder times it like any sink. The spare nearest the middle of the clk_fab registers (the median
+# of their x and of their y, which the reset synchronizer on the south edge does not pull away from the
+# register block) takes clk_fab, and the others keep clk_core.
 proc clock_domain {flop} {
   set net [[$flop findITerm CLK] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -36,60 +36,41 @@ proc clock_domain {flop} {
   return ""
 }
 
+proc median {values} {
+  set values [lsort -integer $values]
+  lindex $values [expr {[llength $values] / 2}]
+}
+
 proc spare_clocks {} {
   set block [ord::get_db_block]
   set spares {}
-  set flops {}
+  set fab_x {}
+  set fab_y {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { continue }
-    if {[string match spare_* [$inst getName]]} { lappend spares $inst } else { lappend flops $inst }
-  }
-  if {![llength $spares]} { return }
-  set points {}
-  set fab_x 0
-  set fab_y 0
-  set fab_count 0
-  foreach flop $flops {
-    set domain [clock_domain $flop]
-    if {$domain eq ""} { error "spare cells: no clock port found behind [$flop getName]" }
-    lassign [$flop getLocation] x y
-    lappend points [list $x $y $domain]
-    if {$domain eq "clk_fab"} {
-      set fab_x [expr {$fab_x + $x}]
-      set fab_y [expr {$fab_y + $y}]
-      incr fab_count
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+    } elseif {[clock_domain $inst] eq "clk_fab"} {
+      lassign [$inst getLocation] x y
+      lappend fab_x $x
+      lappend fab_y $y
     }
   }
-  set centre_spare ""
-  if {$fab_count} {
-    set fab_x [expr {$fab_x / $fab_count}]
-    set fab_y [expr {$fab_y / $fab_count}]
-    foreach spare $spares {
-      lassign [$spare getLocation] x y
-      set distance [expr {abs($fab_x - $x) + abs($fab_y - $y)}]
-      if {$centre_spare eq "" || $distance < [lindex $centre_spare 0]} { set centre_spare [list $distance $spare] }
-    }
-    set centre_spare [lindex $centre_spare 1]
-  }
-  set moved 0
+  if {![llength $spares] || ![llength $fab_x]} { return }
+  set middle_x [median $fab_x]
+  set middle_y [median $fab_y]
+  set nearest ""
   foreach spare $spares {
     lassign [$spare getLocation] x y
-    set best ""
-    foreach point $points {
-      lassign $point px py domain
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $domain] }
-    }
-    set domain [lindex $best 1]
-    if {$spare eq $centre_spare} { set domain clk_fab }
-    set pin [$spare findITerm CLK]
-    if {[[$pin getNet] getName] ne $domain} {
-      $pin disconnect
-      $pin connect [$block findNet $domain]
-      incr moved
-    }
+    set distance [expr {abs($middle_x - $x) + abs($middle_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $spare] }
   }
-  puts "spare cells: [llength $spares] flip-flops, $moved of them on clk_fab beside its registers"
+  lassign $nearest distance spare
+  set pin [$spare findITerm CLK]
+  $pin disconnect
+  $pin connect [$block findNet clk_fab]
+  puts [format "spare cells: %d flip-flops, %s on clk_fab, %.1f um from the middle of the clk_fab registers" \
+    [llength $spares] [$spare getName] [ord::dbu_to_microns $distance]]
 }
 spare_clocks
 

@@ -10,7 +10,7 @@ import layout_lib as lib
 def_in, def_out = sys.argv[1:3]
 config, tech, design = lib.open_design(def_file=def_in)
 # The spare settings belong to the derivative's settings alone, so they come from the environment.
-for key in ("SPARE_PITCH", "SPARE_CELLS", "SPARE_REACH"):
+for key in ("SPARE_PITCH_X", "SPARE_PITCH_Y", "SPARE_ROW_Y", "SPARE_CELLS", "SPARE_REACH"):
     if key not in os.environ:
         raise RuntimeError("no setting %s" % key)
     config[key] = os.environ[key]
@@ -21,7 +21,8 @@ results = os.path.dirname(def_out)
 core = block.getCoreArea()
 site_width = block.getRows()[0].getSite().getWidth()
 row_height = block.getRows()[0].getSite().getHeight()
-pitch = lib.dbu(design, float(config["SPARE_PITCH"]))
+pitch_x = lib.dbu(design, float(config["SPARE_PITCH_X"]))
+pitch_y = lib.dbu(design, float(config["SPARE_PITCH_Y"]))
 reach = lib.dbu(design, float(config["SPARE_REACH"]))
 cells = []
 for item in config["SPARE_CELLS"].split():
@@ -106,10 +107,13 @@ def on_rows(x, y):
 # GRID
 # Points on a macro, its halo or the pin channel in front of it are left out. The spare flip-flop joins
 # clk_core here, and the placement stage moves it to clk_fab beside the register block.
-columns = (core.xMax() - core.xMin()) // pitch
-rows = (core.yMax() - core.yMin()) // pitch
-x0 = core.xMin() + ((core.xMax() - core.xMin()) - (columns - 1) * pitch) // 2
-y0 = core.yMin() + ((core.yMax() - core.yMin()) - (rows - 1) * pitch) // 2
+# The columns are centred on the core. One row of the grid runs through SPARE_ROW_Y, and the rows repeat
+# from it to the core's edges.
+columns = (core.xMax() - core.xMin()) // pitch_x
+x0 = core.xMin() + ((core.xMax() - core.xMin()) - (columns - 1) * pitch_x) // 2
+anchor = lib.dbu(design, float(config["SPARE_ROW_Y"]))
+y0 = anchor - (anchor - core.yMin()) // pitch_y * pitch_y
+rows = (core.yMax() - y0) // pitch_y + 1
 clock = block.findNet("clk_core")
 if clock is None:
     raise RuntimeError("no net clk_core")
@@ -117,8 +121,8 @@ table = []
 skipped = 0
 for column in range(columns):
     for row in range(rows):
-        x = x0 + column * pitch
-        y = y0 + row * pitch
+        x = x0 + column * pitch_x
+        y = y0 + row * pitch_y
         if not on_rows(x, y):
             skipped += 1
             continue
@@ -142,7 +146,7 @@ for column in range(columns):
         # CONNECTIONS
         insts = dict(placed)
         tie = insts["tie"]
-        tie_net = odb.dbNet_create(block, "%s_tie" % name)
+        tie_net = odb.dbNet_create(block, "%s_low" % name)
         tie_output = [m for m in tie.getITerms() if m.isOutputSignal()]
         if len(tie_output) != 1:
             raise RuntimeError("tie cell %s has %d outputs" % (tie.getMaster().getName(), len(tie_output)))
@@ -176,8 +180,8 @@ clusters = len({item[0] for item in table})
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
            for inst in block.getInsts() if inst.getName().startswith("spare_")) / units**2
 with open(os.path.join(results, "spares.txt"), "w") as report:
-    print("grid %d x %d points, pitch %.3f um, origin %.3f %.3f um" % (columns, rows, pitch / units, x0 / units,
-                                                                         y0 / units), file=report)
+    print("grid %d x %d points, pitch %.3f x %.3f um, origin %.3f %.3f um"
+          % (columns, rows, pitch_x / units, pitch_y / units, x0 / units, y0 / units), file=report)
     print("clusters %d" % clusters, file=report)
     print("points off the rows %d" % skipped, file=report)
     print("spare cells %d" % len(table), file=report)
