@@ -73,3 +73,18 @@ compact-layout-check-selftest:
 # SRAM CLOCK TAPS OF 1.4
 compact-taps: lp-synth
 	$(MAKE) --no-print-directory lp-taps-run $(CP_LAYOUT_VARS) LP_TAPS_DIR=$(CP_ROOT)/taps
+
+# INPUT PATHS BEHIND THE K AND X COLUMN
+.PHONY: compact-input-paths compact-congestion-map
+compact-input-paths:
+	$(MAKE) --no-print-directory input-paths $(CP_LAYOUT_VARS)
+
+input-paths: $(FINAL_DIR)/timing.txt flow/input_paths.tcl
+	$(call timed,$(LAYOUT_ROOT)/input_paths,INPUT_DEF=$(FINAL_DIR)/final.def INPUT_SPEF=$(FINAL_DIR)/final.spef \
+	  $(PNR) flow/input_paths.tcl)
+
+# CONGESTION MAP OF THE GLOBAL ROUTE
+compact-congestion-map: $(CP_ROOT)/global_route/global.odb flow/congestion_map.py
+	@mkdir -p $(CP_ROOT)/pictures
+	$(PYTHON) flow/congestion_map.py --guide $(CP_ROOT)/global_route/route.guide --def $(CP_ROOT)/global_route/global.def \
+	  --out $(CP_ROOT)/pictures/congestion_global_route.png
