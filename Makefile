@@ -10,7 +10,7 @@ SIGNOFF_RECORD ?=
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
-  lp-signoff-early lp-signoff-run lp-picture
+  lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture
 
 all: layout
 
@@ -107,6 +107,7 @@ lp-views:
 -include tools/eco.mk
 -include tools/grade.mk
 -include tools/lp.mk
+-include tools/compact.mk
 -include analysis/mtbf/mtbf.mk
 -include analysis/power/power.mk
 
@@ -237,6 +238,18 @@ grade-drc-windows-selftest:
 	@grep 'no window GDS' $(BUILD)/$(TOP)_1333/checks/drc_windows_no_draw.log
 	@echo "pass: one draw and a folder with no window both fail"
 
+# HAND-OFF VIEWS OF RELEASE 1.4
+# Release 1.4 is a derivative for a smaller site, so its LEF and pin table are committed with its models.
+CP_VIEWS := $(ECO_VIEWS) $(TOP).lef $(TOP)_pins.csv
+
+compact-views:
+	@for view in $(CP_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_compact/handoff/$$view ]; then echo "compact-views: no $(BUILD)/$(TOP)_compact/handoff/$$view, run make compact-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1.4
+	@for view in $(CP_VIEWS); do cp $(BUILD)/$(TOP)_compact/handoff/$$view views/1.4/$$view; done
+	@echo "compact-views: $(words $(CP_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_compact/handoff/work/source.txt) copied to views/1.4/"
+
 # SIGN-OFF OF RELEASE 1.3
 LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
 LP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
@@ -264,4 +277,23 @@ lp-power-groups:
 # PICTURE OF RELEASE 1.3
 lp-picture: doc/images/layout_lp.png
 doc/images/layout_lp.png: $(BUILD)/$(TOP)_lp/final/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@
+
+# SIGN-OFF OF RELEASE 1.4
+CP_SIGNOFF_CONFIG := signoff/$(TOP)_compact.toml
+CP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+compact-signoff-early: compact-place
+	signoff run $(CP_SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)_compact/place/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/compact_early
+
+compact-signoff-run: lp-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(CP_SIGNOFF_CONFIG) $(CP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact \
+	  | tee $(BUILD)/signoff/$(TOP)_compact.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_compact.log | grep -q '^SIGNOFF PASS'
+
+# PICTURE OF RELEASE 1.4
+compact-picture: doc/images/layout_compact.png
+doc/images/layout_compact.png: $(BUILD)/$(TOP)_compact/final/final.gds flow/layout_picture.py
 	$(PYTHON) flow/layout_picture.py --gds $< --out $@

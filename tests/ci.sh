@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and exits non-zero if any failed. Three chains of steps run side
+# Runs every CI step, even after a failure, and exits non-zero if any failed. Four chains of steps run side
 # by side once the inputs that they share are made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,6 +14,7 @@ step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
+step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
 # RELEASE 1.0: FUNCTION, SYNTHESIS AND LAYOUT THROUGH PLACEMENT
 release_chain() {
@@ -60,7 +61,6 @@ lp_chain() {
   step lp-xcheck make lp-xcheck
   step lp-unit make lp-unit
   step lp-unit-faults make lp-unit-faults
-  step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
   step lp-place make lp-place
   step lp-place-gate make lp-place-gate
   step lp-layout-checks make lp-layout-checks
@@ -69,9 +69,25 @@ lp_chain() {
   step lp-signoff-early make lp-signoff-early
 }
 
+# RELEASE 1.4, COMPACT DERIVATIVE
+# Release 1.3's netlist in the smaller die, with the spare cells. Its function is release 1.3's, which the
+# chain above runs.
+compact_chain() {
+  step compact-place make compact-place
+  step compact-place-gate make compact-place-gate
+  step compact-layout-checks make compact-layout-checks
+  step compact-layout-check-selftest make compact-layout-check-selftest
+  step compact-scan-shift make compact-check-scan-placed
+  step compact-spares make compact-check-spares-placed
+  step compact-spares-selftest make compact-check-spares-selftest
+  step compact-equiv-placed make compact-equiv-placed
+  step compact-signoff-early make compact-signoff-early
+}
+
 chain release release_chain
 chain grade grade_chain
 chain lp lp_chain
+chain compact compact_chain
 join_chains
 
 finish ci

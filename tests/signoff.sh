@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333 and release 1.3
-# beside them, runs the sign-off command in full on all four and the project's own sign-off scripts, and exits
-# non-zero unless every step passed and all four verdicts are SIGNOFF PASS.
+# Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333, release 1.3 and
+# release 1.4 beside them, runs the sign-off command in full on all five and the project's own sign-off
+# scripts, and exits non-zero unless every step passed and all five verdicts are SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
@@ -15,6 +15,7 @@ step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
+step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
 # RELEASES 1.0 AND 1.1
 release_chain() {
@@ -76,7 +77,6 @@ grade_chain() {
 
 # RELEASE 1.3, GATED SRAM CLOCKS
 lp_chain() {
-  step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
   step lp-xcheck make lp-xcheck
   step lp-unit make lp-unit
   step lp-unit-faults make lp-unit-faults
@@ -94,9 +94,26 @@ lp_chain() {
   step lp-vt-share make lp-check-vt
 }
 
+# RELEASE 1.4, COMPACT DERIVATIVE
+compact_chain() {
+  step compact-layout make compact-layout
+  step compact-taps make compact-taps
+  step compact-picture make compact-picture
+  step compact-handoff make compact-handoff
+  step compact-equiv-placed make compact-equiv-placed
+  step compact-equiv-final make compact-equiv-final
+  step compact-check-models make compact-check-models
+  step compact-signoff make compact-signoff-run
+  step compact-scan-shift make compact-check-scan
+  step compact-vt-share make compact-check-vt
+  step compact-spares make compact-check-spares
+  step compact-spares-selftest make compact-check-spares-selftest
+}
+
 chain release release_chain
 chain grade grade_chain
 chain lp lp_chain
+chain compact compact_chain
 join_chains
 
 finish signoff
