@@ -218,3 +218,42 @@ Release 1.3 gates the SRAM clocks in a flow, hold repair and scan that were buil
      - the scan shift simulation through every chain; the shift-mode check in the unit testbench of the SRAM wrapper
 
 The read and holding registers were gated after all (r16). On the build with the macro gates alone, the power report gave them 3.49 mW against 0.04 mW for all 1,511 hold buffers, and the gated build closed hold with 351 more buffers, 642 of its 1,862 on macro inputs, at +6.1 ps at FF.
+
+Release 1.4, compact derivative
+-------------------------------
+
+Release 1.4 fits the layout of release 1.3 into 80% of the die of release 1.0, with spare cells for metal-only changes, in a flow built for the outline of release 1.0. Rows C1 to C5 are the failing cases of that plan, against the port buffering of the tree stage, the SRAM clock step, the timing and scan checks, and the pin plan of the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With the K and X column flush with the west edge, the tree stage's port buffers for the pins behind it start on the macro, 34 um from the nearest row on its pin side and outside the detailed placer's window, so the stage stops (DPL-0036), or the buffers crowd the rows at the column's ends, up to 27 um outside their slice, and the bit's wire grows to about 95 um.
+     - high
+     - The input stream register of a slice behind the column sits east of it, eight sites east of the halo. Its pin is on M6, and the tree stage places its port buffer on a free site in the register's row, or another row of the slice, west of the register, fixed and dont_touch. ``in_valid``, whose pin lies behind K, goes on M6 with its buffer just east of the column.
+     - placement and slack in the sign-off; the slice check on the placed and routed layouts, which follows each net from the pin and requires the fixed port buffer in its slice and every buffer on the way within 5 um of the register; the worst input path behind K and X in the run record of the layout of 1.4
+   * - C2
+     - With Y, D and E flush with the east edge and facing west, the SRAM clock step, which puts each clock buffer and gate east of its macro, places them at and beyond the die's edge, and the buffer of E, between E and D whose halos overlap, finds no row, so the tree stage stops.
+     - high
+     - The Y, D and E column keeps its place from the east edge of release 1.0, with the east band at 18.374 um, and stays mirrored so that its pins face east, so the step's rule for the pin side holds. The gap between the columns takes the 0.324 um that the core loses beyond the west band.
+     - the table of the five SRAM clock taps of 1.4 (``make compact-taps``); placement in the sign-off
+   * - C3
+     - A spare flip-flop with its clock tied is an unclocked register: the placement gate's setup check lists it and its D pin, and CI fails on every landing.
+     - medium
+     - Spare flip-flops are clocked from the ungated ``clk_core`` tree, the one beside the register block from ``clk_fab``, with D, SI and SE tied. No check is given an exception for them.
+     - the placement gate of 1.4 in CI with the spares in; timing and structure in the sign-off
+   * - C4
+     - A metal change that joins a spare flip-flop to the nearest leaf net mostly finds a gated leaf of another unit, or ``clk_fab`` near the register block, so the new register loads on the wrong enable or opens a crossing, and a plain spare flip-flop would leave a functional register outside the chains, against full scan.
+     - medium
+     - The spare flip-flop is the scan cell. A change that uses one moves its clock to the leaf of the RTL register's own clock and gate, reads hold there, and splices it into the nearest chain of its clock, as the specification states.
+     - the spare check, which checks each spare flip-flop's cell, clock net and tied pins, and its self-test, which must see it fail on a spare flip-flop on a gated clock and an SI on a scan net; the next metal-only change
+   * - C5
+     - With Y, D and E flush with the east edge, ``out_data[i]`` and ``out_digits[i]`` both need M6 at slice i's centre to cross the macros, and about 38 pairs share a track.
+     - low
+     - The east band is kept, so both pins keep the M4 and M6 plan of release 1.0.
+     - the floorplan check on the placed and routed layouts; the router's violation count

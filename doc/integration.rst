@@ -227,3 +227,48 @@ What is an estimate, and what was not checked
 - The kit's DRC deck reads 66 of the die's 330 windows in each draw. Twelve draws on the release 1.0 layout read 226 distinct windows (records of runs r08 and r09). On the release 1.1 layout, nine draws read every window that holds a new cell or a net routed again (record of run r09). On the layout of speed grade 1333, 35 draws read 301 windows, and 29, most over the SRAMs and on the die's south and north rows, have not been read (record of run r13).
 - The kit has no LVS deck. The sign-off traces the GDS's metal and vias to the cells' pins and compares every pin with the layout database, but extracts no device. The SRAM's layout is an empty stub, taken as its LEF pins, so nothing inside the macros is checked.
 - Crosstalk, electromigration and dynamic IR drop were not analysed.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again in a die of 125.28 × 187.92 um (23,542.6 um²), 80% of release 1.0's, for an MSM core that gives the block a smaller site (Kalix-MFE specification, section Release 1.4, compact derivative). It does not drop into the site of releases 1.0 to 1.3. The core places it from its own LEF abstract, and the loader and the bucket engine must meet its new pin positions.
+
+What changes for the core:
+
+- The outline is 125.28 um wide and 187.92 um tall, against 140.076 × 210.114 um.
+- The core has 688 rows, so the 256 slices are two or three rows tall. The west and east pins sit at the centres of the new slices, in bit order from north to south, with neighbouring centres at least 0.675 um apart.
+- K and X lie against the west edge and block M1 to M4 there, so the ``in_data`` pins in front of them and ``in_valid`` are on M6.
+- The AHB-Lite pins on the north edge and the clocks, resets and scan pins on the south edge stay in their order, centred on the new width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - releases 1.0 to 1.3
+     - release 1.4
+   * - ``in_data[60:0]``, ``in_data[128]``, ``in_data[255:197]``, ``in_ready``
+     - west, M4
+     - west, M4
+   * - ``in_data[127:61]``, ``in_data[196:129]``, ``in_valid``
+     - west, M4
+     - west, M6
+   * - ``out_data``, ``out_valid``, ``out_ready``
+     - east, M4
+     - east, M4
+   * - ``out_digits``
+     - east, M6
+     - east, M6
+   * - AHB-Lite
+     - north
+     - north, M5, centred on x = 62.64 um
+   * - clocks, resets, scan
+     - south
+     - south, M5, centred on x = 62.64 um
+
+``in_data[196]`` is on M6 because the centre of its slice lies in the halo of X. The pin table of 1.4 gives the layer and position of every pin.
+
+The views of 1.4 are in ``views/1.4/``: the LEF abstract, the pin table, the four timing models, the SDC of each mode and the scan chain table, all of which follow its own layout. ``make compact-handoff`` writes them, ``make compact-views`` copies them, and the sign-off of 1.4 holds its build to them. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_compact/`` and are not committed. The layout is new, so the core times and balances its tree to the models of 1.4.
+
+What stays is everything at the ports and in the registers (Kalix-MFE interface, section Release 1.4). The port names and directions, the behaviour in cycles with P = 68 and L = 80 for every pair, the port budgets counted from the mean clock arrival at the block's registers, the clocks of 1.125 GHz and 400 MHz, both resets with their least lengths, the register map with CTRL[1] and the firmware sequence for counts per batch are those of release 1.3. So is the power goal, at most 45.0 mW for one block and 360 mW for eight on the sustained workload. The block's grid has the layers and pitches of release 1.0, with its supply pins as vertical M9 straps, and the core connects its M9 grid to them as before. With the power of release 1.3 in 80% of the area, the block's static drop is expected to be about a quarter higher than release 1.3's, and the core must keep its own drop within 3% less the block's share on each rail, as for the earlier releases.
+
+Scan needs nothing new from the core. The nine chains keep their ports and clocks, and the spare flip-flops of the layout are in no chain.

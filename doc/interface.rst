@@ -361,3 +361,8 @@ Release 1.3 is release 1.1 implemented again for ``clk_core`` at 888.889 ps (1.1
 One thing changes in test. While ``scan_en`` is 1 the memories get no clock, so their contents are kept through a scan shift, which was not so in releases 1.0 and 1.1. A capture cycle (``scan_en`` = 0) clocks the memories as in functional use, so it can read or write a word. The memories are in no scan chain, as before.
 
 The goal for the block's power on the sustained workload is at most 45.0 mW at 1.125 GHz, against 57.6 mW for release 1.1, and release 1.3 is signed off at 37.8 mW (r16; Kalix-MFE specification, section Release 1.3, power).
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again in a smaller die, with its own outline and pin positions (Kalix-MFE specification, section Release 1.4, compact derivative). Nothing changes at the ports or in the registers. The ports, the register map with CTRL[1] and every behaviour stated above in cycles are those of release 1.3, with P = 68 and L = 80 for every pair, and every bound in ns stands as given for 1.125 GHz. In test, the memories keep their contents through a scan shift as in release 1.3, and the nine chains hold the same registers. The layout's spare flip-flops are in no chain.

@@ -1045,3 +1045,207 @@ Verification
      - ``power_mw`` within 45.0 mW, setup, hold and clock-gating slack, and clock-pin slew at TT
    * - run record of release 1.3's layout
      - the five taps, with the slew at each macro clock pin at TT and SS, and the count of hold buffers before and after
+
+Release 1.4, compact derivative
+-------------------------------
+
+Release 1.4 is release 1.3 laid out again in a smaller die, for an MSM core that gives the block a smaller site. Its function is that of release 1.1 with the SRAM clocks and the wrappers' holding and read registers gated, and the RTL of release 1.3 is used unchanged. ``clk_core`` stays at 888.889 ps (1.125 GHz). The die may take at most 23,545.5 um², 80% of release 1.0's 29,431.9 um², with its height 1.5 times its width, and the layout carries spare cells for metal-only changes.
+
+Every limit of this specification stands. Among them are SS with 5% OCV, the clock uncertainties, hold with 6 ps of margin at FF, the port budgets, static IR drop within 3% per rail, SLVT at most 25% of cells, signals on M1 to M7, power on M8 and M9, and the power goal of release 1.3, at most 45.0 mW on the sustained workload. The pin rules of the requirements stand as well (inputs west and outputs east in bit order from north to south, AHB-Lite north, clocks, resets and scan south, pins on M4 to M7), and so do the slices and full scan with nine chains. The LEF abstract and the pin table are new, so release 1.4 is a derivative for a smaller site and not a drop-in for releases 1.0 to 1.3, which stay as they are.
+
+The netlist is release 1.3's synthesis (``make lp-synth``) with the scan swap, laid out with the settings of ``flow/config_compact.mk``. These include the settings of release 1.0 and change only the outline, the place of K and X, and the spare cells. ``make compact-layout`` builds the layout in ``build/kalix_mfe_compact/`` with the constraints of release 1.0, ``make compact-handoff`` writes its views and ``make compact-views`` copies them to ``views/1.4/``, the LEF abstract and the pin table included. The configuration ``kalix_mfe_compact`` signs it off with its own locked limits. The figures of this section come from the floorplan stages (outline, slices and spare cells) of that layout.
+
+Outline
+~~~~~~~
+
+The grid of the kit sets the outline. Rows are 0.27 um tall and sites 0.054 um wide, and the core is a whole number of double sites (0.108 um) wide, as in release 1.0. The core lies four rows (1.08 um) inside the die on each side. With R core rows the die is 0.27R + 2.16 um tall and, at an aspect of 1.5, 0.18R + 1.44 um wide, so the core is 0.18R − 0.72 um wide. That width is a whole number of double sites only when R is one more than a multiple of 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core rows
+     - die, um
+     - die area, um²
+     - core width
+   * - 688
+     - 125.28 × 187.92
+     - 23,542.6
+     - 123.12 um, 1,140 double sites
+   * - 689
+     - 125.46 × 188.19
+     - 23,610.3
+     - 1,141.67 double sites, not legal
+   * - 690
+     - 125.64 × 188.46
+     - 23,678.1
+     - 1,143.33 double sites, not legal
+   * - 691
+     - 125.82 × 188.73
+     - 23,746.0
+     - 123.66 um, 1,145 double sites
+
+The die area grows with R, and 689 rows already exceed the goal of 23,545.5 um² at the exact aspect, so 688 rows is the largest outline under the goal. The next legal outline, 691 rows, is 200.5 um² over it. Release 1.4 therefore has a core of 123.12 × 185.76 um (688 rows, 2,280 sites, 22,870.8 um²) in a die of 125.28 × 187.92 um (23,542.6 um²), against a core of 137.916 × 207.9 um (770 rows) in a die of 140.076 × 210.114 um for release 1.0. The settings fix both as coordinates (``DIE_AREA``, ``CORE_AREA``), as for release 1.0.
+
+Release 1.3's scan netlist has 42,681 cells, 10,179 of them scan flip-flops, with 7,275.2 um² of cell area. With the macros' 7,780.5 um² over the core's 22,870.8 um² the starting utilization is 65.83%. The rule of release 1.0 (section Floorplan), 53%, gives way to the die-area goal in this derivative alone. The floorplan check of 1.4 holds the netlist to 65.83% within 0.5 point and the outline to an aspect of 1.5.
+
+Bands and columns
+~~~~~~~~~~~~~~~~~
+
+The core is 14.796 um narrower than release 1.0's. The west band of release 1.0, which held the input stream registers beside their pins, is dropped, and K and X lie flush with the core's west edge at x = 1.08 um. The west band was 15.12 um wide, 0.324 um more than the core lost, so the gap between the columns takes that 0.324 um, and the Y, D and E column and the east band keep their widths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - release 1.0, um
+     - release 1.4, um
+   * - west band
+     - 15.12
+     - 0
+   * - K and X column
+     - 33.25
+     - 33.25
+   * - gap, with the decomposition and endomorphism strips
+     - 37.922
+     - 38.246
+   * - Y, D and E column
+     - 33.25, at x = 87.372
+     - 33.25, at x = 72.576
+   * - east band, with the output stage and the east stream register
+     - 18.374
+     - 18.374
+   * - core width
+     - 137.916
+     - 123.12
+
+All five macros are mirrored (MY), so their pins face east as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower-left corner, um
+     - core north and south of its column, um
+   * - ``u_sram_k``
+     - 1.08, 95.04
+     - 45.0 and 44.28
+   * - ``u_sram_x``
+     - 1.08, 45.36
+     -
+   * - ``u_sram_y``
+     - 72.576, 118.8
+     - 21.24 and 20.52
+   * - ``u_sram_d``
+     - 72.576, 69.12
+     -
+   * - ``u_sram_e``
+     - 72.576, 21.6
+     -
+
+Every macro lies flush with the core's edge or keeps at least 14 um of rows beside it, as section Floorplan requires.
+
+Slices and pins
+~~~~~~~~~~~~~~~
+
+The slice formula of section Floorplan is kept. With 688 rows, slice i is rows ⌊i·688/256⌋ to ⌊(i+1)·688/256⌋ − 1 from the north. 688/256 = 2.6875, so 176 slices have three rows and 80 have two. The pattern repeats every 16 slices (43 rows), with five two-row slices among eleven of three rows, and no two two-row slices are adjacent. Each data pin sits at its slice's centre, so neighbouring centres are at least (2 + 3)/2 rows, 0.675 um, apart, against 0.81 um in release 1.0. The pins lie on the tracks of their layer, and at the floorplan stage they are at least 0.672 um apart on M4 and 0.640 um on M6.
+
+``out_data`` stays on M4 and ``out_digits`` on M6. The AHB-Lite pins and the south row of clocks, resets and scan are centred on the new width, on M5.
+
+Inputs behind K and X
+~~~~~~~~~~~~~~~~~~~~~
+
+K with its halo covers the rows of slices 61 to 127, and X those of slices 129 to 195, so 134 slices have no row at the west edge. Slice 128 has the two rows between the two halos. The input stream register of each of those 134 slices is placed east of the column, eight sites east of the halo (x = 35.802 um), in a row of its slice. The other 122 input stream registers stay at the west edge (x = 1.296 um).
+
+The macros block M1 to M4, and M4 cannot cross them, so an ``in_data`` pin whose slice centre lies within K or X with its halo is on M6, whose wire crosses the column to the register. That gives 135 pins on M6, bits 61 to 127 and 129 to 196, because the centre of slice 196 lies in X's halo while its southern row reaches the west edge, and its register stays there. ``in_valid`` lies 0.072 um north of the boundary of slices 127 and 128, inside K's halo, and is on M6 too. ``in_ready`` lies between the halos of X and K and stays on M4.
+
+The tree stage buffers every port, and the detailed placer would move a buffer whose pin lies behind the column to any free site within its reach. Each of these 136 port buffers is therefore placed by the tree stage itself and fixed. An ``in_data`` buffer goes on the free site nearest to a point just west of its register, in the register's row, or else in another row of the slice. The buffer of ``in_valid`` goes just east of the column, in the pin's row or a row beside it. Each is marked dont_touch, so repair neither moves nor resizes it. Hold repair may still put hold buffers on the port's net before the fixed buffer, or after it, and places them beside it. The slice check follows each net from the pin through its buffers, and requires one fixed port buffer in the rows of the slice and every buffer on the way within 5 um of the register.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare cluster sits at each point of a grid of 17.28 um by 11.88 um, 7 columns by 15 rows. The columns are centred on the core, from x = 10.8 um. One grid row runs along the two rows between the halos of K and X (y = 93.69 um), and two pitches further north another runs along the two rows between the halos of Y and D (y = 117.45 um), with the rest repeating from them to the core's edges. A square grid of 15.12 um centred on the core missed both strips, and left a site there 46.8 um from the nearest spare. A point on a macro, its halo or the pin channel in front of it is left out. In this outline 65 points lie on standard-cell rows and 40 are left out. Each cluster has 11 cells of the LVT library, placed outwards from its grid point within 6 um, the flip-flop first as the widest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - in the layout
+     - farthest standard-cell site, um
+   * - ``TIELOx1_ASAP7_75t_L``, the cluster's tie
+     - 1
+     - 65
+     - 19.8
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 130
+     - 19.6
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 130
+     - 19.3
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 130
+     - 20.0
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 65
+     - 20.2
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 65
+     - 20.0
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 65
+     - 19.8
+   * - ``SDFHx1_ASAP7_75t_L``, the scan swap's flip-flop
+     - 1
+     - 65
+     - 20.4
+   * - total
+     - 11, 1.24 um²
+     - 715, 80.55 um²
+     -
+
+The last column is the largest Manhattan distance from any standard-cell site to the nearest spare of that type, on the final layout. Between grid points on open rows it is at most half of each pitch, 14.6 um, and the largest figures lie at the core's north-east corner and at the west edge north and south of K and X. The spare check holds every type to 21 um (``SPARE_MAX_DISTANCE``). The 80.55 um² are 1.11% of the scan netlist's cell area and 1.02% of the final layout's.
+
+Every input of a spare cell is on its cluster's tie net, except the flip-flop's clock, and every output is open. The combinational cells and the tie cells are dont_touch, so repair neither resizes nor removes cells whose outputs drive nothing, and every spare cell is fixed. The spare flip-flop has D, SI and SE on the tie net and QN open, and it is in no scan chain.
+
+A spare flip-flop is clocked, so that it is no unclocked register in the timing checks and a metal change finds a clock leaf close by. Its CLK joins the ``clk_core`` port net, ahead of any clock gate, when the spares are inserted. After global placement the spare nearest the middle of the ``clk_fab`` registers (the median of their x and of their y, which the reset synchronizer at the south edge does not pull away from the register block) moves to the ``clk_fab`` port net. In the layout of 1.4 that is ``spare_01_14_dff``, 12.2 um from that point. The tree builder then makes each spare a sink of the ungated tree of its clock.
+
+Metal changes with a spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change moves no cell. It takes the spare cells that it needs from the nearest cluster, moves their inputs from the tie net to the functional nets and connects their outputs, on metal and vias alone. A change that adds a register uses a spare flip-flop as follows, so that the block keeps full scan.
+
+1. Its CLK moves to the leaf net of the clock and clock gate of the RTL register that it stands for. It never goes on a gated leaf of another unit, and a core register never takes ``clk_fab`` from a spare beside the register block.
+2. Hold at the new leaf is read at FF with the margin of section Hold, 6 ps.
+3. It is spliced into the nearest chain of its clock. SI moves to the QN of the chain's previous flip-flop, its QN drives the SI of the next one, and SE joins the ``scan_en`` tree. The chain's length and inversion count are updated in the scan chain table.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of release 1.0 (section Floorplan), with the block's supply pins on M9. The power goal is that of release 1.3 in 80% of the area, so the power density, and with it the static drop of a grid of the same pitches, is expected to be about a quarter higher than release 1.3's 0.62% on VDD and 0.67% on VSS (r16). The drop is measured by the sign-off on the routed layout against 3% per rail.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it must show
+   * - floorplan check of 1.4, placed and routed
+     - the outline of the settings, 65.83% within 0.5 point, an aspect of 1.5, the pin rules and layers, and the spare flip-flops outside every chain
+   * - slice check of 1.4, placed and routed
+     - the scripted registers in their slices, the ``in_data`` pins behind K and X on M6, and their port buffers fixed in the rows of their slice within 5 um of their registers
+   * - spare check (``make compact-check-spares``, ``compact-check-spares-placed``)
+     - every cluster complete and fixed on its grid point, the farthest site from each type within 21 um, the share of the cell area between 0.75% and 1.5%, every input tied and every output open, each spare flip-flop clocked through tree buffers alone from a clock port, the one nearest the middle of the ``clk_fab`` registers on ``clk_fab`` and the others on ``clk_core``, with D, SI and SE tied
+   * - ``make compact-check-spares-selftest``
+     - the spare check fails on copies of the layout with a spare input on a functional net, a spare output joined to one, a spare flip-flop on a gated clock or with SI on a scan net, a cell removed, a cluster moved and a grid column removed, and on a missing layout
+   * - SRAM clock taps of 1.4 (``make compact-taps``)
+     - the five SRAM clock taps of release 1.3's clock tree step at SS, FF and TT
+   * - sign-off ``kalix_mfe_compact``
+     - every limit of this specification on the layout of 1.4, and the views in ``views/1.4/``
