@@ -85,6 +85,5 @@ input-paths: $(FINAL_DIR)/timing.txt flow/input_paths.tcl
 
 # CONGESTION MAP OF THE GLOBAL ROUTE
 compact-congestion-map: $(CP_ROOT)/global_route/global.odb flow/congestion_map.py
-	@mkdir -p $(CP_ROOT)/pictures
 	$(PYTHON) flow/congestion_map.py --guide $(CP_ROOT)/global_route/route.guide --def $(CP_ROOT)/global_route/global.def \
-	  --out $(CP_ROOT)/pictures/congestion_global_route.png
+	  --out doc/images/congestion_compact.png
