@@ -10,7 +10,8 @@ SIGNOFF_RECORD ?=
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
-  lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture
+  lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture \
+  compact-power-groups
 
 all: layout
 
@@ -292,6 +293,12 @@ compact-signoff-run: lp-src
 	signoff run $(CP_SIGNOFF_CONFIG) $(CP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact \
 	  | tee $(BUILD)/signoff/$(TOP)_compact.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_compact.log | grep -q '^SIGNOFF PASS'
+
+# POWER OF RELEASE 1.4 BY MODULE AND REGISTER GROUP
+compact-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_RUN=$(BUILD)/signoff/$(TOP)_compact \
+	  POWER_NETLIST=$(BUILD)/$(TOP)_compact/final/final.v POWER_CONFIG=$(CP_SIGNOFF_CONFIG) \
+	  POWER_OUT=$(BUILD)/$(TOP)_compact/power/power_groups.rst POWER_LABEL="release 1.4"
 
 # PICTURE OF RELEASE 1.4
 compact-picture: doc/images/layout_compact.png

@@ -145,3 +145,24 @@ Known weaknesses of release 1.3:
 - The bench cannot show a stuck bit 255 of the Y memory's holding register, since every valid y is below p < 2^254. The sampled mutant survives, and only the unit testbench catches the fault.
 - The unit testbench checks no macro edge in reset cycles, and it approximates the random state of shift by random inputs, since its flip-flops keep their functional state in a two-state simulator.
 - Hold at FF is +6.1 ps in the sign-off, just over the margin of 6 ps (r16).
+
+Release 1.4
+-----------
+
+Release 1.4 has the RTL of release 1.3, so its function rests on the checks of release 1.3, and its sign-off runs the locked bench, coverage, mutants and gate-level simulation again on the netlists of 1.4 (r19: twelve runs pass, interval 68 and latency 80 for every pair, 99.45% of lines and 99.14% of branches, 28 of 30 and 19 of 20 mutants). The placed and final netlists, spares in, are proved equal to the RTL of 1.3 (``make compact-equiv-placed``, ``compact-equiv-final``) and the sign-off's equiv and rtl checks pass.
+
+The layout of 1.4 has three checks of its own, each with a self-test:
+
+- The floorplan check reads the outline of ``flow/config_compact.mk``, 65.83% starting utilization within 0.5 point and an aspect of 1.5. Its self-test fails it on an outline six rows taller (65.26%) and on a die 1.08 um wider (aspect 1.4872), besides the cases of release 1.0.
+- The slice check follows each ``in_data`` net behind K and X from its pin through its buffers, and requires one fixed port buffer in the rows of the slice and every buffer within 5 um of the input stream register. The self-test fails it with one port buffer moved three rows out of its slice.
+- The spare check (``tests/checks/spare_check.py``) checks on the placed and final layouts that every cluster is complete, fixed and on its grid point, that every site lies within 21 um of each type, the share of the cell area, that every input is on the cluster's tie net and every output open, and that each spare flip-flop is the scan swap's cell, with D, SI and SE tied and QN open, clocked through tree buffers alone from ``clk_core``, or from ``clk_fab`` for the one nearest the middle of the ``clk_fab`` registers. ``make compact-check-spares-selftest`` fails it on seven damaged layouts: a spare input on a functional net, a spare output joined to one, a spare flip-flop on a clock gate's output, a spare SI on a scan net, a cluster's XOR removed, a cluster moved 10 um, and a grid column removed. The sign-off plants a spare input taken off its tie net.
+
+The scan shift simulation runs through all nine chains of the placed and final netlists with the spares left out of them.
+
+Known weaknesses of release 1.4:
+
+- Hold at FF is +6.3 ps in the sign-off, just over the margin of 6 ps (r19), on a scan link into ``u_sram_d``'s read register.
+- The spare check measures Manhattan distance from site centres to cell centres and ignores the macros as obstacles, so a real wire to a spare beside a macro is longer. It recognises clock-tree cells by name (BUF, INV, CKINV), so a hold buffer on a spare's clock would count as a fault, and it finds each cluster's chain state from the spare's own pins, not from the scan chain report.
+- The clock of the spare flip-flop beside the register block is chosen after global placement and checked on the final layout. A later change that moves the ``clk_fab`` registers far can make the check name another spare.
+- Hold repair left 2,873 hold buffers against 1,862 in release 1.3, most of the increase on short paths from the wrappers' gated registers, and the skew that causes it was not traced (r19).
+- DRC was read in the windows that the sign-off runs drew (README), not over the whole die.

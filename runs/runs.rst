@@ -186,3 +186,33 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 48,633
      - 7,831
+   * - `r18 <r18_release_1_4_first_layout.rst>`_
+     - 229d0d2
+     - release 1.4 in 125.28 × 187.92 um: first placement (no overflow at 24.4% use), the tree stage's stop on port buffers behind K and X and its fix, first routed layout, sign-off stopped on the spare tie net's name
+     - +27.1 routed
+     - 0
+     - +9.3 routed
+     - 0
+     - 0
+     - 49,933
+     - not read
+   * - `r19 <r19_release_1_4_layout.rst>`_
+     - a1ee4f1
+     - release 1.4 with the spare grid through the strips between macros: routed, GDS, hand-off, whole sign-off (FAIL on record alone; 38.26 mW)
+     - +45.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 50,547
+     - 7,976
+   * - `r20 <r20_release_1_4.rst>`_
+     - 6ec0ec9
+     - release 1.4: make signoff of releases 1.0, 1.1, speed grade 1333 and releases 1.3 and 1.4 in a clean checkout (PASS, 1.4's record written), and 1.4's release bars
+     - +45.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 50,547
+     - 7,976

@@ -62,6 +62,27 @@ kalix_mfe_1333,setup_slack_ns,0.017067
 kalix_mfe_1333,synth_cells,43165
 kalix_mfe_1333,timed_endpoints,44059
 kalix_mfe_1333,wire_length_um,534741
+kalix_mfe_compact,bench_cycles_per_pair,68
+kalix_mfe_compact,bench_digit_width,8
+kalix_mfe_compact,bench_latency_max_cycles,80
+kalix_mfe_compact,bench_latency_min_cycles,80
+kalix_mfe_compact,cell_area_um2,7975.8
+kalix_mfe_compact,core_area_um2,22870.8
+kalix_mfe_compact,die_area_um2,23542.6
+kalix_mfe_compact,digit_width,8
+kalix_mfe_compact,excepted_endpoints,820
+kalix_mfe_compact,exceptions,7
+kalix_mfe_compact,hold_slack_ns,0.006254
+kalix_mfe_compact,latency_over_640_per_w,0
+kalix_mfe_compact,latency_spread_cycles,0
+kalix_mfe_compact,max_delays_ns,10.8889
+kalix_mfe_compact,pair_interval_over_640_per_w,-12
+kalix_mfe_compact,period_ns,0.888889
+kalix_mfe_compact,power_mw,38.265
+kalix_mfe_compact,setup_slack_ns,0.045675
+kalix_mfe_compact,synth_cells,42668
+kalix_mfe_compact,timed_endpoints,42784
+kalix_mfe_compact,wire_length_um,533336
 kalix_mfe_lp,bench_cycles_per_pair,68
 kalix_mfe_lp,bench_digit_width,8
 kalix_mfe_lp,bench_latency_max_cycles,80
