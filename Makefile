@@ -109,6 +109,7 @@ lp-views:
 -include tools/grade.mk
 -include tools/lp.mk
 -include tools/compact.mk
+-include tools/access.mk
 -include analysis/mtbf/mtbf.mk
 -include analysis/power/power.mk
 
