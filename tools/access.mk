@@ -39,6 +39,8 @@ AE_FLOP      := spare_01_14_dff
 access-count: lp-synth
 	$(MAKE) --no-print-directory access-count-run $(CP_LAYOUT_VARS)
 
+# The file rules below read 1.4's layout, so they exist only in a make that has 1.4's folder as its layout.
+ifeq ($(FINAL_DIR),$(CP_ROOT)/final)
 $(AE_COUNT_DIR)/plan.tcl: $(FINAL_DIR)/timing.txt flow/access_count.py
 	@mkdir -p $(AE_COUNT_DIR)
 	$(PYTHON) flow/access_count.py --netlist $(FINAL_DIR)/final.v --def $(FINAL_DIR)/final.def \
@@ -46,6 +48,8 @@ $(AE_COUNT_DIR)/plan.tcl: $(FINAL_DIR)/timing.txt flow/access_count.py
 	  --plan $@.new > $(AE_COUNT_DIR)/count.txt; status=$$?; cat $(AE_COUNT_DIR)/count.txt; \
 	  if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi
 	@mv $@.new $@
+
+endif
 
 access-count-run: $(AE_COUNT_DIR)/plan.tcl flow/access_timing.tcl flow/access_edits.tcl
 	@pids=""; for corner in SS FF; do for mode in func shift; do \
@@ -89,10 +93,12 @@ access-layout: lp-synth
 	$(MAKE) --no-print-directory access-layout-run $(CP_LAYOUT_VARS) FLOW_SETTINGS=$(AE_SETTINGS)
 
 access-layout-run: $(AE_FINAL)/final.def
+ifeq ($(FINAL_DIR),$(CP_ROOT)/final)
 $(AE_FINAL)/final.def: $(FINAL_DIR)/timing.txt $(AE_COUNT_DIR)/plan.tcl flow/access_eco.tcl flow/access_edits.tcl \
   flow/scan_stitch.tcl flow/scenes.tcl flow/common.tcl $(AE_SETTINGS) $(SETTINGS_DIR)/route.txt
 	$(call timed,$(AE_ECO_DIR),INPUT_DB=$(FINAL_DIR)/final.odb ACCESS_PLAN=$(AE_COUNT_DIR)/plan.tcl \
 	  FINAL_DIR=$(AE_FINAL) ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/access_eco.tcl)
+endif
 
 access-final-timing: lp-synth
 	$(MAKE) --no-print-directory access-final-timing-run $(CP_LAYOUT_VARS) FLOW_SETTINGS=$(AE_SETTINGS)
@@ -102,6 +108,7 @@ access-gds: lp-synth
 
 .PHONY: access-final-timing access-final-timing-run access-gds access-gds-run access-layout-all
 access-final-timing-run: $(AE_FINAL)/timing.txt
+ifeq ($(FINAL_DIR),$(CP_ROOT)/final)
 $(AE_FINAL)/timing.txt: $(AE_FINAL)/final.def flow/final_timing.tcl flow/scenes.tcl flow/common.tcl \
   $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
 	$(call timed,$(AE_ROOT)/final_timing,INPUT_DEF=$< FINAL_DIR=$(AE_FINAL) $(PNR) flow/final_timing.tcl)
@@ -110,6 +117,7 @@ access-gds-run: $(AE_FINAL)/final.gds
 $(AE_FINAL)/final.gds: $(AE_FINAL)/final.def flow/gds.py $(SETTINGS_DIR)/gds.txt
 	$(call timed,$(AE_ROOT)/gds,$(PYTHON) flow/gds.py --def $< --out $@ --tech $(KLAYOUT_TECH_FILE) \
 	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) --allow-empty '$(GDS_ALLOW_EMPTY)' $(GDS_FILES))
+endif
 
 access-layout-all: access-layout access-final-timing access-gds
 
