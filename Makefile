@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
   lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture \
-  compact-power-groups
+  compact-power-groups access-views access-signoff-function access-signoff-run access-picture access-power-groups
 
 all: layout
 
@@ -305,3 +305,50 @@ compact-power-groups:
 compact-picture: doc/images/layout_compact.png
 doc/images/layout_compact.png: $(BUILD)/$(TOP)_compact/final/final.gds flow/layout_picture.py
 	$(PYTHON) flow/layout_picture.py --gds $< --out $@
+
+# HAND-OFF VIEWS OF RELEASE 1.5
+# Release 1.5 drops into 1.4's site, so its LEF and pin table are copies of 1.4's, which the sign-off checks.
+AE_VIEWS := $(CP_VIEWS)
+
+access-views:
+	@for view in $(AE_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_compact_eco/handoff/$$view ]; then echo "access-views: no $(BUILD)/$(TOP)_compact_eco/handoff/$$view, run make access-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1.5
+	@for view in $(AE_VIEWS); do cp $(BUILD)/$(TOP)_compact_eco/handoff/$$view views/1.5/$$view; done
+	@echo "access-views: $(words $(AE_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_compact_eco/handoff/work/source.txt) copied to views/1.5/"
+
+# SIGN-OFF OF RELEASE 1.5
+AE_SIGNOFF_CONFIG := signoff/$(TOP)_compact_eco.toml
+AE_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+access-signoff-function: access-src
+	signoff run $(AE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/access_function
+
+access-signoff-run: access-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(AE_SIGNOFF_CONFIG) $(AE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact_eco \
+	  | tee $(BUILD)/signoff/$(TOP)_compact_eco.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_compact_eco.log | grep -q '^SIGNOFF PASS'
+
+# POWER OF RELEASE 1.5 BY MODULE AND REGISTER GROUP
+access-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_RUN=$(BUILD)/signoff/$(TOP)_compact_eco \
+	  POWER_NETLIST=$(BUILD)/$(TOP)_compact_eco/final/final.v POWER_CONFIG=$(AE_SIGNOFF_CONFIG) \
+	  POWER_OUT=$(BUILD)/$(TOP)_compact_eco/power/power_groups.rst POWER_LABEL="release 1.5"
+
+# PICTURES OF RELEASE 1.5
+# The register block's area with the used spares and the nets of the change, before routing (lines from
+# each driver to its loads) and routed.
+AE_PICTURE_LEFS = $(addprefix --lef ,$(SC_LEF) $(ADDITIONAL_LEFS))
+
+access-picture: doc/images/layout_access.png doc/images/access_unrouted.png
+doc/images/layout_access.png: $(BUILD)/$(TOP)_compact_eco/final/final.gds flow/access_picture.py flow/config_compact_eco.mk
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/access_picture.py --def $(BUILD)/$(TOP)_compact_eco/final/final.def \
+	  --gds $< $(AE_PICTURE_LEFS) --changes $(BUILD)/$(TOP)_compact_eco/eco/changes.txt \
+	  --used flow/config_compact_eco.mk --out $@
+
+doc/images/access_unrouted.png: $(BUILD)/$(TOP)_compact_eco/final/final.gds flow/access_picture.py flow/config_compact_eco.mk
+	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/access_picture.py --def $(BUILD)/$(TOP)_compact_eco/eco/edited.def \
+	  $(AE_PICTURE_LEFS) --changes $(BUILD)/$(TOP)_compact_eco/eco/changes.txt --used flow/config_compact_eco.mk --out $@

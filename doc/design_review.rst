@@ -257,3 +257,44 @@ Release 1.4 fits the layout of release 1.3 into 80% of the die of release 1.0, w
      - low
      - The east band is kept, so both pins keep the M4 and M6 plan of release 1.0.
      - the floorplan check on the placed and routed layouts; the router's violation count
+
+Release 1.5, access error
+-------------------------
+
+Release 1.5 adds STATUS[4], the access error flag, to the layout of release 1.4 in metal alone, with the spare cells of one cluster. Rows M1 to M5 are the failing cases of that plan, against the timing of the ERROR response, the resets, hold on the new arcs, the comparison with the frozen layout and the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The flag is set in the ERROR's first cycle, so the planned mutant that lets a failed STATUS read clear it is equivalent: the clear at the failed read's edge is undone by the set at the next edge. No planned mutant sets the flag a cycle late, and a bench case that reads in the first edge after the ERROR can be taken one edge too late and still pass.
+     - medium
+     - The mutant sets the flag from the ERROR's second cycle instead. The bench case issues a STATUS read right behind the failing access, so that its address phase is taken at the edge that ends the second ERROR cycle.
+     - the patch's mutants and that bench run
+   * - M2
+     - No run or mutant shows that a core reset leaves the flag alone, although the register block holds the synchronized core reset for STATUS[0]. An RTL that clears the flag on it passes every planned run, and the equivalence check would then prove the layout against the wrong RTL.
+     - medium
+     - Runs with an ERROR followed by a core reset alone, of least length and in mid-traffic, after which the next STATUS read returns 1, and by both resets, after which it returns 0. A mutant clears the flag on the synchronized core reset.
+     - those runs and that mutant
+   * - M3
+     - Hold was to be read on the new D pin alone. The splice makes two bare scan hops between nearby flip-flops in shift, and the read path into ``hrdata_q[4]`` changes. At FF these can miss the margin, and a metal-only change cannot add a buffer, while the nearby clusters hold one BUF and two INV each, which the logic may need as well.
+     - medium
+     - Hold at FF and SS on every new arc, read at the count with the clock arrivals of 1.4, with the padding spares counted. A hold buffer already on the opened hop is kept.
+     - the count's record (r21); hold in both modes in the sign-off
+   * - M4
+     - The comparison with the frozen layout goes by instance, so the flag must stay in ``spare_01_14_dff`` while the RTL names it ``access_error_q``, possibly in the opposite phase. A proof against a new synthesis alone does not reach the RTL.
+     - medium
+     - The specification states the mapping and its phase. The sign-off's equiv and rtl checks both judge the final netlist, and the project's own equivalence run proves it against the patched RTL.
+     - the sign-off's equiv and rtl checks; ``make access-equiv-final``
+   * - M5
+     - The count left out ``rst_fab_n``, for which the SDFH has no pin. The claim that a set and a clear never meet holds only for a clear qualified by ``ahb_hready``. If the reused read-load enable lacks ``ahb_hready`` and the clear wins, a STATUS read held through the ERROR clears the flag at the edge of the set.
+     - low
+     - ``rst_fab_n`` is a listed term of the count, and the next state is written in the order reset, set, clear. The count confirms that the clear holds ``ahb_hready``.
+     - the count's record (r21); the mutant in which the clear wins over the set
+
+The same reading found the plan sound on these points, which the specification now states: one address phase per edge, so that a read and an ERROR never start at the same edge, the two cycles of an ERROR response, in the first of which no read can be taken, no crossing, since the flag lives in the register block on ``clk_fab``, the spare flip-flop on the ungated ``clk_fab`` tree, so that the clock tree can stay frozen, and the outline, pins and LEF abstract of release 1.4.

@@ -272,3 +272,14 @@ The views of 1.4 are in ``views/1.4/``: the LEF abstract, the pin table, the fou
 What stays is everything at the ports and in the registers (Kalix-MFE interface, section Release 1.4). The port names and directions, the behaviour in cycles with P = 68 and L = 80 for every pair, the port budgets counted from the mean clock arrival at the block's registers, the clocks of 1.125 GHz and 400 MHz, both resets with their least lengths, the register map with CTRL[1] and the firmware sequence for counts per batch are those of release 1.3. So is the power goal, at most 45.0 mW for one block and 360 mW for eight on the sustained workload. The block's grid has the layers and pitches of release 1.0, with its supply pins as vertical M9 straps, and the core connects its M9 grid to them as before. With the power of release 1.3 in 80% of the area, the block's static drop is expected to be about a quarter higher than release 1.3's, and the core must keep its own drop within 3% less the block's share on each rail, as for the earlier releases.
 
 Scan needs nothing new from the core. The nine chains keep their ports and clocks, and the spare flip-flops of the layout are in no chain.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with STATUS[4], access error, made on the layout of 1.4 in metal alone (Kalix-MFE specification, section Release 1.5, access error). It is a drop-in for the site of 1.4. The LEF abstract, the pins and their order, the outline and the supply pins are those of 1.4, and the timing models have the same form.
+
+The views of 1.5 are in ``views/1.5/``: the LEF abstract and the pin table, which equal those of 1.4, the four timing models, the SDC of each mode and the scan chain table. ``make access-handoff`` writes them. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_compact_eco/`` and are not committed. The core times the block with the models of 1.5.
+
+Firmware sees one new bit. STATUS[4] is set by every access that gets an ERROR response and cleared by the STATUS read that returns it, and a fabric reset clears it while a core reset does not (Kalix-MFE interface, section Release 1.5). A debugger's read of STATUS clears it too, so a debugger that polls STATUS hides errors from firmware. Everything else at the ports and in the registers is as in release 1.4.
+
+Scan needs nothing new from the core. The flag's flip-flop joins chain 8, which the scan chain table of 1.5 gives with 152 flip-flops and its ports and ends unchanged, and the other chains are those of 1.4. The power and static IR drop figures of 1.5 are in the README.

@@ -196,7 +196,7 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
    * - 0x04
      - STATUS
      - read
-     - [0] core in reset, [1] snapshot valid, [2] enable as seen by the core, [3] core idle; [31:4] 0
+     - [0] core in reset, [1] snapshot valid, [2] enable as seen by the core, [3] core idle, [4] access error (from release 1.5; releases 1.0 to 1.4 read 0); [31:5] 0
    * - 0x08
      - LEVEL
      - read
@@ -215,6 +215,8 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
      - accepted pairs with the range flag set since the core reset or the last clear, modulo 2^32
 
 An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) is given to an access at any other address, a write to a register other than CTRL, a size other than a word, and an address with ``ahb_haddr[1:0]`` not 0. Such an access changes nothing. ``ahb_htrans`` IDLE and BUSY get OKAY and change nothing.
+
+From release 1.5, every access that gets an ERROR response sets STATUS[4], and it changes nothing else (section Release 1.5). In releases 1.0 to 1.4 it leaves no trace in the registers.
 
 STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer and changes within 3 ``clk_fab`` cycles of the reset being asserted or released. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. While the core is in reset, the snapshot registers keep their last value. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, so until then no read returns STATUS[1] = 1 together with STATUS[0] = 1.
 
@@ -366,3 +368,16 @@ Release 1.4
 -----------
 
 Release 1.4 is release 1.3 laid out again in a smaller die, with its own outline and pin positions (Kalix-MFE specification, section Release 1.4, compact derivative). Nothing changes at the ports or in the registers. The ports, the register map with CTRL[1] and every behaviour stated above in cycles are those of release 1.3, with P = 68 and L = 80 for every pair, and every bound in ns stands as given for 1.125 GHz. In test, the memories keep their contents through a scan shift as in release 1.3, and the nine chains hold the same registers. The layout's spare flip-flops are in no chain.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with STATUS[4], access error, made on the layout of 1.4 in metal alone (Kalix-MFE specification, section Release 1.5, access error). Firmware that missed an ERROR response, for example for a write posted by a bridge or an access made by a debugger, can see from STATUS[4] that an access went wrong.
+
+- Every access that gets an ERROR response sets STATUS[4]: an access at an unknown address, a write to a register other than CTRL, a size other than a word and an address with ``ahb_haddr[1:0]`` not 0. The flag is set by the end of the response, and several ERRORs before a read give one flag, not a count.
+- The first legal read of STATUS that returns STATUS[4] = 1 clears the flag, so each ERROR is returned by exactly one STATUS read. That read is the first legal STATUS read whose address phase is taken after the last cycle of the ERROR response, and it can be the access right behind the failing one.
+- A read of STATUS that itself gets an ERROR, such as a byte read of 0x04 or a write to 0x04, sets the flag and does not clear it. Reads of the other registers leave it alone.
+- A debugger's read of STATUS clears the flag like any other read. A debugger that polls STATUS therefore hides errors from firmware, which then reads STATUS[4] = 0.
+- A fabric reset clears the flag, so an ERROR before the reset is not reported. A core reset does not touch it, while STATUS[0] follows the core reset as before.
+
+Nothing else changes at the ports or in the registers. The ports, the pins and their order, the register map with CTRL[1], the rest of STATUS and every behaviour stated above in cycles are those of release 1.4, with P = 68 and L = 80 for every pair, and every bound in ns stands as given for 1.125 GHz. In test, the flag's flip-flop joins chain 8, which grows from 151 to 152 flip-flops with its ports and ends unchanged. The other spare flip-flops of the layout are in no chain.

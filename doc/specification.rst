@@ -1249,3 +1249,228 @@ Checks
      - the five SRAM clock taps of release 1.3's clock tree step at SS, FF and TT
    * - sign-off ``kalix_mfe_compact``
      - every limit of this specification on the layout of 1.4, and the views in ``views/1.4/``
+
+Release 1.5, access error
+-------------------------
+
+In releases 1.0 to 1.4 an access that gets an ERROR response leaves no trace in the registers. Firmware that misses the response, for example behind a bridge that posts its writes or while a debugger makes the access, cannot tell that an access went wrong. Release 1.5 adds STATUS[4], access error, which records such an access until firmware reads it.
+
+Release 1.5 is a metal-only change of release 1.4. No cell of 1.4 is moved, added, removed or resized. The base layers (wells, diffusion, poly, contacts, cells and fill) and the power grid on M8 and M9 are those of 1.4. Only signal metal and vias on M1 to M7 change, and they connect spare cells of the cluster next to the register block. The outline, the pins, their order and the LEF abstract are those of 1.4, so 1.5 is a drop-in for the site of 1.4. Releases 1.0 to 1.4 stay as they are.
+
+The sources are release 1.3's patched copy with ``eco/access_error.patch`` on top, which ``make access-src`` applies to a copy of its own. ``make access-count`` counts the change on the final database of 1.4, ``make access-layout`` makes it on that database in ``build/kalix_mfe_compact_eco/``, and the configuration ``kalix_mfe_compact-eco`` signs it off. The layout figures of the routed change are given in the README and the run records, not here.
+
+Access error flag
+~~~~~~~~~~~~~~~~~
+
+The flag lives in the register block on ``clk_fab``, so it needs no crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_fab`` edge
+     - STATUS[4] after the edge
+   * - one that samples ``rst_fab_n`` low
+     - 0
+   * - the end of the first cycle of an ERROR response
+     - 1
+   * - one that takes a legal STATUS read while the flag is set
+     - 0, and the read returns 1
+   * - any other, a core reset included
+     - unchanged
+
+Every access that gets an ERROR response sets the flag: an unknown address, a write to a register other than CTRL, a size other than a word and a misaligned address (Kalix-MFE interface, section Registers). The first legal read of STATUS that returns the flag clears it, so each ERROR is returned by exactly one STATUS read. That read is the first legal STATUS read whose address phase is taken after the last cycle of the ERROR response. No read can be taken during the two ERROR cycles, because ``ahb_hready`` is low in the first, and a read and an ERROR never start at the same edge, because an edge takes one address phase. Several ERRORs before a read give one flag, not a count.
+
+A read of STATUS that itself gets an ERROR, such as a byte read of 0x04 or a write to 0x04, sets the flag and does not clear it. Reads of the other registers leave it alone. A debugger's read of STATUS clears the flag like any other read, so a debugger that polls STATUS hides errors from firmware, and the interface states this.
+
+A fabric reset clears the flag. A core reset does not touch it. The register block keeps a synchronized copy of the core reset for STATUS[0], and the flag does not follow that copy (design review, row M2). STATUS[31:5] stay 0.
+
+RTL
+~~~
+
+The patch adds one register, ``access_error_q`` in ``mfe_regs``. Its next state is written in the order reset, set, clear, so a set and a clear at the same edge leave the flag set (design review, row M5).
+
+- Reset: ``rst_fab_n`` low.
+- Set: the first cycle of an ERROR response, in which ``hreadyout_q`` is low.
+- Clear: a legal STATUS read whose address phase is taken at the edge (``status_read``), qualified by ``ahb_hready`` through ``transfer``.
+
+The set comes one edge after the ERROR's address phase, from a net that release 1.4 already has. The delay cannot be seen at the ports, because no read can be taken between the address phase and that edge. The read multiplexer returns the flag in bit 4 at STATUS.
+
+Mapping onto the spare flip-flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the layout, ``access_error_q`` is the spare flip-flop ``spare_01_14_dff``. In release 1.4 it is the ``clk_fab`` spare beside the register block and already a sink of the ungated ``clk_fab`` tree (section Spare cells). It keeps its name and its place, so the clock tree does not change.
+
+The flip-flop holds the complement of ``access_error_q``, so its QN is the flag itself. The RTL register and the layout's flip-flop are therefore of opposite phase. The equivalence checker proves the final netlist against the patched RTL with the flag's register left free instead of paired by name (``make access-equiv-final``), and it found this mapping (design review, row M4).
+
+Spare logic
+~~~~~~~~~~~
+
+The next state of the flag takes five gates and the flip-flop, all from cluster ``spare_01_14``. The flip-flop's D is the complement of the next flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - inputs
+     - output net
+     - function
+   * - ``spare_01_14_nand2_0``
+     - NAND2x1
+     - STATUS decode (``_015143_``), the flag (``access_error``)
+     - ``access_decode_flag_n``
+     - not (decode and flag)
+   * - ``spare_01_14_nor2_0``
+     - NOR2x1
+     - NAND of ``rst_fab_n`` and the read-data load enable (``net1201``), ``access_decode_flag_n``
+     - ``access_status_clear``
+     - a legal STATUS read, out of reset, that returns a set flag
+   * - ``spare_01_14_nor2_1``
+     - NOR2x1
+     - ``rst_fab_n`` inverted (``net4864``), ``access_status_clear``
+     - ``access_keep``
+     - ``rst_fab_n`` and not clear
+   * - ``spare_01_14_aoi22``
+     - AOI22x1
+     - A: ``rst_fab_n`` (``net14``) and the first ERROR cycle (``_010179_``, QN of ``hreadyout_q``); B: the flag and ``access_keep``
+     - ``access_next_n``
+     - complement of the next flag
+   * - ``spare_01_14_xor2``
+     - XOR2x1
+     - old input of ``hrdata_q[4]`` (``_015176_``), ``access_status_clear``
+     - ``access_hrdata_4``, to ``hrdata_q[4]``/D
+     - adds the flag to read bit 4
+   * - ``spare_01_14_dff``
+     - SDFHx1
+     - D ``access_next_n``, SI and SE as spliced below, CLK unchanged
+     - QN, ``access_error``
+     - the flag
+
+The old input of ``hrdata_q[4]`` is 0 at every STATUS read, so the XOR acts as an OR there.
+
+Scan
+~~~~
+
+The flip-flop is spliced into the ``clk_fab`` chain (chain 8) between ``u_status_sync.request_q`` and ``u_status_sync.u_sync_core_reset.meta_q``, the link where it adds the least wire, 0.32 um. SI moves to the QN of ``request_q``, and SE to ``scan_en_tree_0_218``, the scan enable leaf of that neighbour. The spare's QN takes over the two slew buffers of the opened link (``load_slew667``, ``load_slew668``), which stay on the long hop from the register block to the reset synchronizer at the south edge. Chain 8 grows from 151 to 152 flip-flops with 152 inversions and keeps its ports and ends, and the scan chain table of 1.5 gives the new length.
+
+Count
+~~~~~
+
+Before the ECO script was written, we counted the change on the final netlist of 1.4 (``make access-count``, run record r21). The reused terms were found by random simulation of the register block's cones over 4,096 lanes, and the new arcs were timed with the extracted wires of 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - net of 1.4
+     - found
+   * - first ERROR cycle
+     - ``_010179_``
+     - QN of ``hreadyout_q``
+   * - ``rst_fab_n`` and its complement
+     - ``net14``, ``net4864``
+     - reused
+   * - STATUS decode
+     - ``_015143_``
+     - reused
+   * - read-data load enable
+     - ``_015128_``
+     - holds ``ahb_hready``, since it loads with ``ahb_hready`` low in 0 of 4,096 lanes
+   * - NAND of ``rst_fab_n`` and the load enable
+     - ``net1201``
+     - reused
+   * - input of ``hrdata_q[4]``
+     - ``_015176_``
+     - 0 at every STATUS read (84 lanes)
+
+Because the read-data load enable of 1.4 holds ``ahb_hready``, the reused term qualifies the clear as the RTL does (design review, row M5). Beyond the existing nets the change needs one NAND2, two NOR2, one AOI22, one XOR2 and the SDFH, all from cluster ``spare_01_14``. No padding spare was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in ``spare_01_14``
+     - used
+   * - NAND2x1
+     - 2
+     - 1
+   * - NOR2x1
+     - 2
+     - 2
+   * - INVx1
+     - 2
+     - 0
+   * - AOI22x1
+     - 1
+     - 1
+   * - XOR2x1
+     - 1
+     - 1
+   * - BUFx2
+     - 1
+     - 0
+   * - SDFHx1
+     - 1
+     - 1
+
+The change makes 6 new nets (``access_error``, ``access_decode_flag_n``, ``access_status_clear``, ``access_keep``, ``access_next_n``, ``access_hrdata_4``) and opens 9 (``_010040_``, ``_010179_``, ``_015143_``, ``_015176_``, ``net1201``, ``net14``, ``net4864``, ``scan_en_tree_0_218``, ``spare_01_14_low``), so 15 nets are routed again.
+
+Every new arc was timed with the clock arrivals of 1.4 and no wire on the new nets, so each hold figure is a lower bound. The margin is 6 ps (section Hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - mode
+     - hold FF, ps
+     - hold SS, ps
+     - setup SS, ps
+   * - flag D
+     - func
+     - +26.3
+     - +60.6
+     - +674.8
+   * - ``hrdata_q[4]`` D
+     - func
+     - +38.6
+     - +84.3
+     - +607.4
+   * - scan hop into the spare (QN of ``request_q`` to SI)
+     - shift
+     - +21.9
+     - +52.2
+     - +9816.3
+   * - scan hop out of the spare (QN through the two buffers to SI of ``meta_q``)
+     - shift
+     - +93.6
+     - +167.0
+     - +9667.0
+
+The clock reaches the spare's CLK at 99.0 ps at FF and 155.1 ps at SS, on the same leaf (``clknet_leaf_2_clk_fab``) as ``hreadyout_q`` and ``hrdata_q[4]``.
+
+Targets
+~~~~~~~
+
+The targets of the ECO follow from the count. The figures of cells and nets stand as goals of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added, removed
+     - 0, 0
+     - the change uses spare cells alone
+   * - cells moved, resized
+     - 0, 0
+     - a metal-only change
+   * - spares used
+     - 6
+     - five gates and the flip-flop of ``spare_01_14``
+   * - nets routed again
+     - at most 15
+     - 6 new nets and 9 opened ones
+   * - hold
+     - 6 ps of margin at FF on every new arc
+     - section Hold

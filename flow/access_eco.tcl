@@ -22,7 +22,6 @@ stage_cell_count "release 1.4 database"
 # CONNECTIONS
 global_route -start_incremental
 set touched [access_apply_plan]
-write_def $out/edited.def
 
 # WHAT CHANGED
 set added 0
@@ -105,6 +104,7 @@ foreach name $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+write_def $out/edited.def
 global_route -end_incremental
 detailed_route -output_drc $out/drc_route.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
   {*}$::env(DETAILED_ROUTE_ARGS)
