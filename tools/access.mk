@@ -167,7 +167,7 @@ access-final-checks: $(AE_FINAL)/final.def
 
 access-check-scan:
 	$(MAKE) check-scan NETLIST=$(AE_FINAL)/final.v SCAN_CHAIN_REPORT=$(AE_ECO_DIR)/scan_chains.txt \
-	  SCAN_CHECK_DIR=$(AE_ROOT)/checks/scan
+	  SCAN_CHECK_DIR=$(AE_ROOT)/checks/scan SCAN_SETTINGS=$(AE_SETTINGS)
 
 access-check-vt:
 	$(MAKE) check-vt DEF=$(AE_FINAL)/final.def VT_CHECK_DIR=$(AE_ROOT)/checks/vt

@@ -36,7 +36,7 @@ check-scan: $(BUILD)/$(TOP)/liberty/.done
 	@echo "scan shift of $(NETLIST) in $(SCAN_SIMULATOR), $(SCAN_CHECK_DIR)"
 	@$(PYTHON) tests/checks/scan_shift.py prepare --netlist $(NETLIST) \
 	  $(if $(wildcard $(SCAN_CHAIN_REPORT)),--chains $(SCAN_CHAIN_REPORT)) --liberty $(SCAN_CELL_LIBS) \
-	  --model $(SCAN_MODELS) --work $(SCAN_CHECK_DIR)
+	  --model $(SCAN_MODELS) --work $(SCAN_CHECK_DIR) $(if $(SCAN_SETTINGS),--settings $(SCAN_SETTINGS))
 	@start=$$(date +%s); \
 	timeout $(SCAN_TIMEOUT_S) sh -c '$(call SCAN_SIM_$(SCAN_SIMULATOR),$(SCAN_CHECK_DIR))' > $(SCAN_CHECK_DIR)/simulation.log 2>&1; \
 	status=$$?; echo $$(( $$(date +%s) - start )) > $(SCAN_CHECK_DIR)/runtime_s.txt; \
