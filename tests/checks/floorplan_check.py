@@ -5,6 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout_files as files
+import spare_check
 
 WEST_MACROS = ["k", "x"]
 EAST_MACROS = ["y", "d", "e"]
@@ -323,10 +324,13 @@ class Netlist:
 def check_scan(report, settings, design, macros):
     netlist = Netlist(design, macros)
     # Spare flip-flops are scan cells too, but stay out of the chains, with SI, SE and D tied low, until an ECO
-    # takes one.
+    # takes one. A spare that SPARE_USED names is a register of the change and belongs in a chain.
     spares = {name for name, c in design.components.items()
               if c.master.startswith("SDF") and files.plain(name).startswith(SPARE_PREFIX)}
-    flops = [name for name, c in design.components.items() if c.master.startswith("SDF") and name not in spares]
+    spare_used = spare_check.used_pins(settings)
+    used = {name for name in spares if files.plain(name) in spare_used}
+    flops = [name for name, c in design.components.items() if c.master.startswith("SDF")
+             and (name not in spares or name in used)]
     first_stage = re.compile(settings["SYNC_FIRST_STAGE"])
     core_chains = int(settings["SCAN_CORE_CHAINS"])
     domains = {flop: netlist.clock_port(flop) for flop in flops}
@@ -375,9 +379,17 @@ def check_scan(report, settings, design, macros):
     report.check(len(counted) == len(set(counted)) == len(flops),
                  "every scan flop in exactly one chain (%d flops, %d in chains)" % (len(flops), len(counted)))
     if spares:
-        stitched = [files.plain(flop) for flop in counted if flop in spares]
-        report.check(not stitched, "%d spare flip-flops outside every chain (%d in one%s)"
-                     % (len(spares), len(stitched), ", first " + stitched[0] if stitched else ""))
+        free = spares - used
+        stitched = [files.plain(flop) for flop in counted if flop in free]
+        report.check(not stitched, "%d %sspare flip-flops outside every chain (%d in one%s)"
+                     % (len(free), "unused " if spare_used else "", len(stitched),
+                        ", first " + stitched[0] if stitched else ""))
+    if used:
+        chain_of = {flop: index for index, chain in enumerate(chains) for flop in chain}
+        placed = ["%s in chain %d" % (files.plain(flop), chain_of[flop]) for flop in sorted(used) if flop in chain_of]
+        outside = [files.plain(flop) for flop in sorted(used) if flop not in chain_of]
+        report.check(not outside, "%d spare flip-flops of SPARE_USED in a chain: %s (%d outside%s)"
+                     % (len(used), ", ".join(placed) or "none", len(outside), ", first " + outside[0] if outside else ""))
     for index, chain in enumerate(chains):
         want = "clk_core" if index < core_chains else "clk_fab"
         mixed = [f for f in chain if domains.get(f) != want]
@@ -399,7 +411,7 @@ def check_scan(report, settings, design, macros):
     scan_en = design.pins.get("scan_en")
     if report.check(scan_en is not None, "port scan_en exists"):
         reached = netlist.forward(scan_en.net, lambda inst, pin: inst != "PIN" and pin == "SE")
-        se_flops = {inst for inst, _ in reached if design.components[inst].master.startswith("SDF")} - spares
+        se_flops = {inst for inst, _ in reached if design.components[inst].master.startswith("SDF")} - (spares - used)
         report.check(se_flops == set(flops), "scan_en reaches the SE pin of every scan flop (%d of %d)" % (len(se_flops), len(flops)))
         direct = netlist.loads(scan_en.net)
         buffered = all(inst != "PIN" and design.components[inst].master.startswith(PASS_CELLS) for inst, _ in direct)

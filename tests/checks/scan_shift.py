@@ -7,13 +7,15 @@ import sys
 
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, CHECK_DIR)
-from layout_files import CheckError, Report, run  # noqa: E402
+from layout_files import CheckError, Report, read_settings, run  # noqa: E402
+from spare_check import used_pins  # noqa: E402
 
 CHAINS = 9
 CORE_CHAINS = 8
 MARGIN_CYCLES = 200
 MIN_MATCH_BITS = 100
 PERIOD_NS = 10
+SPARE_PREFIX = "spare_"
 
 
 # LIBERTY FUNCTIONS
@@ -634,6 +636,8 @@ def prepare(args):
 
     expected = {"netlist": os.path.abspath(args.netlist), "cycles": cycles, "patterns": patterns,
                 "chains": chains, "report": {str(key): value for key, value in report.items()}}
+    if args.settings:
+        expected["spares"] = spare_flops(netlist, cells, chains, used_pins(read_settings(args.settings)))
     with open(os.path.join(args.work, "expected.json"), "w") as handle:
         json.dump(expected, handle)
     write_table(os.path.join(args.work, "scan_chains.csv"), chains, report)
@@ -644,7 +648,20 @@ def prepare(args):
         print("chain %d traced: %d flops, %d inversions%s" % (
             chain["chain"], len(chain["flops"]), chain["inversions"],
             ", " + chain["fault"] if chain["fault"] else ""))
+    if args.settings:
+        spares = expected["spares"]
+        print("spare flip-flops: %d in the netlist, %d of them among the %d spares of SPARE_USED in %s" % (
+            len(spares["flops"]), len(spares["used"]), spares["listed"], args.settings))
     return 0
+
+
+def spare_flops(netlist, cells, chains, used):
+    """Spare scan flops of the netlist, those that SPARE_USED names, and the chain of each that is in one."""
+    flops = sorted(name for name, (master, _) in netlist.instances.items()
+                   if name.startswith(SPARE_PREFIX) and master in cells and cells[master].is_scan_flop())
+    chain_of = {flop: chain["chain"] for chain in chains for flop in chain["flops"] if flop in flops}
+    return {"flops": flops, "used": [name for name in flops if name in used], "chains": chain_of,
+            "listed": len(used), "missing": sorted(name for name in used if name not in netlist.instances)}
 
 
 def write_table(path, chains, report):
@@ -729,6 +746,21 @@ def judge(args):
                      "%s shifts in %d cycles, %s, for a chain of %d flops and %d inversions" % (
                          label, length, "inverted" if inverted else "not inverted", expected_length,
                          chain["inversions"]))
+
+    # SPARE FLIP-FLOPS
+    spares = expected.get("spares")
+    if spares is not None:
+        used = set(spares["used"])
+        free = [name for name in spares["flops"] if name not in used]
+        stitched = ["%s in chain %d" % (name, spares["chains"][name]) for name in free if name in spares["chains"]]
+        report.check(not stitched, "%d spare flip-flops outside SPARE_USED, none in a chain (%d in one%s)" % (
+            len(free), len(stitched), ", first " + stitched[0] if stitched else ""))
+        if spares["listed"]:
+            placed = ["%s in chain %d" % (name, spares["chains"][name]) for name in spares["used"] if name in spares["chains"]]
+            outside = ["%s outside every chain" % name for name in spares["used"] if name not in spares["chains"]]
+            outside += ["%s not in the netlist" % name for name in spares["missing"]]
+            report.check(not outside, "%d spare flip-flops of SPARE_USED, each in a chain: %s (%d faults%s)" % (
+                len(used), ", ".join(placed) or "none", len(outside), ", first " + outside[0] if outside else ""))
     return report.finish()
 
 
@@ -768,6 +800,7 @@ def main():
     step.add_argument("--liberty", nargs="+", required=True)
     step.add_argument("--model", nargs="*", default=[])
     step.add_argument("--work", required=True)
+    step.add_argument("--settings", default="")
     step = commands.add_parser("judge")
     step.add_argument("--work", required=True)
     step.add_argument("--log", required=True)

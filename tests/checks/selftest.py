@@ -7,8 +7,10 @@ import sys
 
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, CHECK_DIR)
+import floorplan_check
 import layout_files as files
 import slice_check
+import spare_check
 
 
 def run_check(script, arguments):
@@ -82,6 +84,52 @@ def port_buffer_behind_macro(settings, design, macros):
         return None, None
     _, bit, buffer = min(found, key=lambda item: item[:2])
     return bit, buffer
+
+
+def splice_spare(text, settings, design, macros):
+    """The layout with an unused clk_core spare flip-flop spliced into the shortest core chain, beside the
+    middle flop of that chain, and the names of the spare and that flop; None if there is no such spare."""
+    netlist = floorplan_check.Netlist(design, macros)
+    used = spare_check.used_pins(settings)
+    spares = [name for name, c in design.components.items() if c.master.startswith("SDF")
+              and files.plain(name).startswith(floorplan_check.SPARE_PREFIX) and files.plain(name) not in used
+              and netlist.clock_port(name) == "clk_core"]
+    if not spares:
+        return None
+    chains = []
+    for index in range(int(settings["SCAN_CORE_CHAINS"])):
+        chain = []
+        net = design.pins["scan_in[%d]" % index].net
+        while True:
+            found = netlist.forward(net, lambda inst, pin: inst != "PIN" and pin == "SI")
+            if len(found) != 1 or found[0][0] in chain:
+                break
+            chain.append(found[0][0])
+            net = netlist.net_of.get((chain[-1], "QN"))
+        chains.append(chain)
+    chain = min(chains, key=len)
+    links = [(flop, after) for flop, after in zip(chain, chain[1:])
+             if (after, "SI") in design.nets.get(netlist.net_of.get((flop, "QN")), [])]
+    if not links:
+        raise RuntimeError("no direct scan link in chain %d" % chains.index(chain))
+    flop, after = links[len(links) // 2]
+    spare = min(spares, key=lambda name: abs(design.components[name].x - design.components[flop].x)
+                + abs(design.components[name].y - design.components[flop].y))
+
+    # SI and SE of the spare leave its tie net for the link and the flop's scan enable, and its QN drives
+    # a new net to the SI of the next flop.
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    body = text[start:end]
+    for inst, pin in ((spare, "SI"), (spare, "SE"), (after, "SI")):
+        body = re.sub(r"\( %s %s \) ?" % (re.escape(inst), pin), "", body, count=1)
+    for pin, net in (("SI", netlist.net_of[(flop, "QN")]), ("SE", netlist.net_of[(flop, "SE")])):
+        body = re.sub(r"^(\s*- %s )" % re.escape(net), lambda match: "%s( %s %s ) " % (match.group(1), spare, pin),
+                      body, count=1, flags=re.M)
+    head = re.match(r"\nNETS (\d+) ;", body)
+    body = "\nNETS %d ;\n    - selftest_spare_link ( %s QN ) ( %s SI ) + USE SIGNAL ;%s" % (
+        int(head.group(1)) + 1, spare, after, body[head.end():])
+    return text[:start] + body + text[end:], files.plain(spare), files.plain(flop)
 
 
 def main():
@@ -180,6 +228,12 @@ def main():
     nets = text.index("\nNETS ")
     open(broken, "w").write(text[:nets] + text[nets:].replace("( PIN scan_out[3] ) ", "", 1))
     cases.append(("floorplan", "a scan chain cut before its port", floorplan_args + ["--def", broken], 1))
+    spliced = splice_spare(text, values, design, macros)
+    if spliced is not None:
+        path = os.path.join(args.work, "spare_in_chain.def")
+        open(path, "w").write(spliced[0])
+        cases.append(("floorplan", "the unused spare %s spliced into a chain after %s" % spliced[1:],
+                      floorplan_args + ["--def", path], 1, r"^FAIL: \d+ (unused )?spare flip-flops outside every chain"))
 
     wrong = 0
     for check, label, arguments, expected, *line in cases:

@@ -16,6 +16,8 @@ CLOCK_PORTS = ("clk_core", "clk_fab")
 TREE_CELLS = ("BUF", "INV", "CKINV")
 REGISTERS = ("SDF", "DFF")
 NAME = re.compile(r"^spare_(\d{2})_(\d{2})_(\w+)$")
+USED = re.compile(r"^([^/:\s]+)/([^/:\s]+):(\S+)$")
+SIGNAL = ("INPUT", "OUTPUT")
 
 
 def kind(role):
@@ -86,6 +88,20 @@ def spare_settings(settings):
         masters[role] = master
     pitch = (float(settings["SPARE_PITCH_X"]), float(settings["SPARE_PITCH_Y"]), float(settings["SPARE_ROW_Y"]))
     return pitch, float(settings["SPARE_REACH"]), masters
+
+
+def used_pins(settings):
+    """SPARE_USED as {instance: {pin: net}}, with names as the DEF has them less their escapes."""
+    used = {}
+    for word in settings.get("SPARE_USED", "").split():
+        match = USED.match(word)
+        if not match:
+            raise files.CheckError("SPARE_USED entry %s is not INSTANCE/PIN:NET" % word)
+        inst, pin, net = match.groups()
+        if pin in used.setdefault(inst, {}):
+            raise files.CheckError("SPARE_USED lists %s/%s twice" % (inst, pin))
+        used[inst][pin] = net
+    return used
 
 
 class Grid:
@@ -176,6 +192,7 @@ def main():
 
     settings = files.read_settings(args.settings)
     pitch_um, reach_um, role_masters = spare_settings(settings)
+    used = used_pins(settings)
     macros = files.read_lef(files.library_paths(settings))
     design = files.read_def(args.def_file)
     missing = sorted({c.master for c in design.components.values() if c.master not in macros})
@@ -218,6 +235,8 @@ def main():
     report.check(all(by_type.get(name, 0) == count for name, count in per_type.items()),
                  "clusters: %d spare cells by type: %s" % (len(spares), ", ".join(
                      "%s %d" % (name, by_type.get(name, 0)) for name in per_type)))
+    by_name = {files.plain(c.name): (key, role, c) for key, role, c in spares}
+    taken = {name for name in used if name in by_name}
 
     # GRID
     grid = Grid(design, pitch_um)
@@ -252,6 +271,8 @@ def main():
     height = grid.row_height / units
     places = {}
     for _, role, component in spares:
+        if files.plain(component.name) in taken:
+            continue
         x1, y1, x2, y2 = files.component_box(component, macros)
         places.setdefault(kind(role), []).append(((x1 + x2) / 2, (y1 + y2) / 2))
     site = min(row[6] for row in design.rows)
@@ -270,14 +291,15 @@ def main():
         figures[name] = worst
     for name in per_type:
         worst = figures[name]
+        unused = ", from the %d unused of %d" % (len(places.get(name, [])), by_type.get(name, 0)) if used else ""
         if worst is None:
-            report.check(False, "coverage: no %s spare in the layout" % name)
+            report.check(False, "coverage: no %s spare in the layout%s" % (name, unused))
         elif limit is None:
             report.check(False, "coverage: %s within %.2f um of every site, farthest at (%.2f, %.2f) um, "
-                         "no setting SPARE_MAX_DISTANCE" % ((name,) + worst))
+                         "no setting SPARE_MAX_DISTANCE%s" % ((name,) + worst + (unused,)))
         else:
             report.check(worst[0] <= float(limit), "coverage: %s within %.2f um of every site, at most %s, farthest at "
-                         "(%.2f, %.2f) um" % (name, worst[0], limit, worst[1], worst[2]))
+                         "(%.2f, %.2f) um%s" % (name, worst[0], limit, worst[1], worst[2], unused))
 
     # SHARE
     spare_area = sum(macros[c.master].width * macros[c.master].height for _, _, c in spares)
@@ -315,7 +337,7 @@ def main():
             elif netlist.direction(inst, pin) == "OUTPUT" and inst != tie_name:
                 foreign.append("%s carries output %s %s" % (tie_net, files.plain(inst), pin))
         for role, component in members.items():
-            if role == "tie":
+            if role == "tie" or files.plain(component.name) in taken:
                 continue
             for pin, way in macros[component.master].pins.items():
                 if way == "INPUT" and not (role == "dff" and pin == "CLK"):
@@ -326,11 +348,59 @@ def main():
                     net = netlist.net_of.get((component.name, pin))
                     if net is not None and netlist.others(net, component.name, pin):
                         loaded.append("%s %s on %s" % (files.plain(component.name), pin, files.plain(net)))
-    report.check(not untied, "ties: every spare input but the flip-flop clock on its cluster's tie net (%d not%s)"
-                 % (len(untied), first(untied)))
+    aside = ", the %d used spares aside" % len(taken) if used else ""
+    report.check(not untied, "ties: every spare input but the flip-flop clock on its cluster's tie net%s (%d not%s)"
+                 % (aside, len(untied), first(untied)))
     report.check(not foreign, "ties: every tie net carries its tie output and the cluster's inputs alone (%d faults%s)"
                  % (len(foreign), first(foreign)))
-    report.check(not loaded, "ties: every spare output open (%d on a net with other pins%s)" % (len(loaded), first(loaded)))
+    report.check(not loaded, "ties: every spare output open%s (%d on a net with other pins%s)"
+                 % (aside, len(loaded), first(loaded)))
+
+    # USED SPARES
+    if used:
+        known_nets = {files.plain(net) for net in design.nets}
+        absent = ["%s is no spare cell of the layout" % name for name in sorted(used) if name not in by_name]
+        absent += ["%s is a tie cell" % name for name in sorted(taken) if by_name[name][1] == "tie"]
+        places_used = {}
+        for name in sorted(taken):
+            key, role, _ = by_name[name]
+            places_used.setdefault(kind(role), []).append("%02d_%02d" % key)
+        listing = "; ".join("%s %s" % (name, ", ".join(
+            place if places_used[name].count(place) == 1 else "%s (%d)" % (place, places_used[name].count(place))
+            for place in sorted(set(places_used[name])))) for name in sorted(places_used))
+        report.check(not absent, "used: %d spares in SPARE_USED, by type and cluster: %s (%d faults%s)"
+                     % (len(used), listing or "none", len(absent), first(absent)))
+        misplaced = []
+        unlisted = []
+        tied = []
+        for name in sorted(taken):
+            key, role, component = by_name[name]
+            pins = macros[component.master].pins
+            for pin, net in sorted(used[name].items()):
+                actual = netlist.net_of.get((component.name, pin))
+                if pins.get(pin) not in SIGNAL:
+                    misplaced.append("%s has no signal pin %s" % (name, pin))
+                elif role == "dff" and pin == "CLK":
+                    misplaced.append("%s/CLK is listed, though the clock stays on its tree" % name)
+                elif net not in known_nets:
+                    misplaced.append("%s/%s: no net %s in the layout" % (name, pin, net))
+                elif actual is None or files.plain(actual) != net:
+                    misplaced.append("%s/%s on %s, not %s" % (name, pin, files.plain(actual or "no net"), net))
+            for pin, way in sorted(pins.items()):
+                if way not in SIGNAL or (role == "dff" and pin == "CLK"):
+                    continue
+                if pin not in used[name]:
+                    unlisted.append("%s/%s" % (name, pin))
+                net = netlist.net_of.get((component.name, pin))
+                if net is not None and net == tie_nets.get(key):
+                    tied.append("%s/%s on %s" % (name, pin, files.plain(net)))
+        listed = sum(len(used[name]) for name in taken)
+        report.check(not misplaced, "used: every listed pin on its listed net, %d pins (%d not%s)"
+                     % (listed, len(misplaced), first(misplaced)))
+        report.check(not unlisted, "used: every signal pin of a used spare listed, the flip-flop clock aside (%d not%s)"
+                     % (len(unlisted), first(unlisted)))
+        report.check(not tied, "used: no pin of a used spare on its cluster's tie net (%d on it%s)"
+                     % (len(tied), first(tied)))
 
     # SPARE FLIP-FLOPS
     flops = [(key, c) for key, role, c in spares if role == "dff"]
@@ -342,6 +412,8 @@ def main():
     in_chain = []
     driving = []
     for key, component in flops:
+        if files.plain(component.name) in taken:
+            continue
         for pin in FLOP_TIED:
             net = netlist.net_of.get((component.name, pin))
             if tie_nets.get(key) is None or net != tie_nets[key]:
@@ -349,9 +421,12 @@ def main():
         net = netlist.net_of.get((component.name, "QN"))
         if net is not None and netlist.others(net, component.name, "QN"):
             driving.append("%s QN on %s" % (files.plain(component.name), files.plain(net)))
-    report.check(not in_chain, "flip-flops: D, SI and SE on the tie net, out of the scan chains (%d not%s)"
-                 % (len(in_chain), first(in_chain)))
-    report.check(not driving, "flip-flops: QN open (%d not%s)" % (len(driving), first(driving)))
+    flops_aside = ""
+    if used:
+        flops_aside = ", the %d used aside" % sum(1 for _, c in flops if files.plain(c.name) in taken)
+    report.check(not in_chain, "flip-flops: D, SI and SE on the tie net, out of the scan chains%s (%d not%s)"
+                 % (flops_aside, len(in_chain), first(in_chain)))
+    report.check(not driving, "flip-flops: QN open%s (%d not%s)" % (flops_aside, len(driving), first(driving)))
     untraced = []
     counts = {}
     on_clock = {}

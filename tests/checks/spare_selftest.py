@@ -5,6 +5,10 @@ import subprocess
 import sys
 
 CHECK_DIR = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, CHECK_DIR)
+import layout_files as files  # noqa: E402
+import spare_check  # noqa: E402
+
 SHIFT_DBU = 10000
 
 
@@ -83,12 +87,17 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
+    settings = files.read_settings(args.settings)
+    used = spare_check.used_pins(settings)
     text = open(args.def_file).read()
     layout = Layout(text)
     spares = sorted(set(re.findall(r"^\s*- (spare_(\d{2})_(\d{2}))_tie ", text, re.M)))
     if not spares:
         raise RuntimeError("no spare clusters in %s" % args.def_file)
-    cluster = spares[len(spares) // 2][0]
+    # The cases on unused spares take a cluster that the change leaves whole.
+    busy = sorted({name[:len("spare_00_00")] for name in used})
+    whole = [item for item in spares if item[0] not in busy]
+    cluster = whole[len(whole) // 2][0]
     functional = next(net for net, body in layout.nets()
                       if body.count("(") >= 2 and "spare_" not in body and "PIN" not in body and not net.startswith("clk"))
     start, end = layout.section("COMPONENTS")
@@ -144,26 +153,78 @@ def main():
     cases.append(("the %d clusters of grid column %s removed" % (columns[column], column), {"grid", "coverage"},
                   lambda layout: layout.remove(r"spare_%s_\d{2}_\w+" % column)))
 
+    # USED SPARES
+    # Each case must fail on its own line of the check, given after the expected items.
+    if used:
+        macros = files.read_lef(files.library_paths(settings))
+        listed = [(inst, pin, net) for inst in sorted(used) for pin, net in sorted(used[inst].items())
+                  if inst in components and macros[components[inst]].pins.get(pin) == "INPUT"]
+        if not listed:
+            raise RuntimeError("SPARE_USED lists no input of a spare in %s" % args.def_file)
+        inst, pin, net = listed[0]
+        tie_net = layout.net_of(inst[:len("spare_00_00")] + "_tie", "L")
+
+        def left_tied(layout):
+            layout.detach(inst, pin)
+            layout.attach(tie_net, inst, pin)
+        cases.append(("used %s/%s left on the tie net %s" % (inst, pin, tie_net), {"used"}, left_tied,
+                      r"^FAIL: used: no pin of a used spare on its cluster's tie net"))
+
+        near = busy[0]
+        free = next(name for name in sorted(components) if name.startswith(near + "_") and name not in used
+                    and not name.endswith("_tie") and not name.endswith("_dff"))
+        free_pin = next(name for name, way in sorted(macros[components[free]].pins.items()) if way == "INPUT")
+        free_net = next(item[2] for item in listed if layout.net_of(item[0], item[1]) is not None)
+
+        def unused_connected(layout):
+            layout.detach(free, free_pin)
+            layout.attach(free_net, free, free_pin)
+        cases.append(("unused %s/%s moved to %s" % (free, free_pin, free_net), {"ties"}, unused_connected,
+                      r"^FAIL: ties: every spare input but the flip-flop clock on its cluster's tie net"))
+
+        inst_wrong, pin_wrong, net_wrong = listed[-1]
+        other = functional if functional != net_wrong else tie_net
+
+        def wrong_net(layout):
+            layout.detach(inst_wrong, pin_wrong)
+            layout.attach(other, inst_wrong, pin_wrong)
+        cases.append(("used %s/%s on %s, not %s" % (inst_wrong, pin_wrong, other, net_wrong), {"used"}, wrong_net,
+                      r"^FAIL: used: every listed pin on its listed net"))
+
+        # The list itself names a spare that the layout lacks.
+        stranger = "spare_99_99_inv_0"
+        wider = os.path.join(args.work, "settings_stranger.mk")
+        with open(wider, "w") as out:
+            out.write(open(args.settings).read().rstrip("\n") + "\n\n")
+            out.write("export SPARE_USED = %s %s/A:%s\n" % (settings["SPARE_USED"], stranger, functional))
+        cases.append(("SPARE_USED naming %s, which the layout lacks" % stranger, {"used"}, None,
+                      r"^FAIL: used: \d+ spares in SPARE_USED", wider))
+
     # A damaged copy counts only by FAIL lines that the good layout does not give, so that an item that
     # already fails on the good layout cannot pass a case.
     wrong = 0
     baseline = set()
-    for label, expected, edit in cases:
-        if expected is None:
+    for label, expected, edit, *named in cases:
+        line, case_settings = (named + [None, None])[:2]
+        if edit is None:
             path = args.def_file
         else:
             copy = Layout(text)
             edit(copy)
             path = os.path.join(args.work, re.sub(r"\W+", "_", label)[:60] + ".def")
             open(path, "w").write(copy.text)
-        code, failures = run_check(["--settings", args.settings, "--def", path])
+        code, failures = run_check(["--settings", case_settings or args.settings, "--def", path])
         if expected is None:
             baseline = set(failures)
             good = code == 0
             new = failures
         else:
-            new = [line for line in failures if line not in baseline]
+            new = [item for item in failures if item not in baseline]
             good = code == 1 and bool(items(new) & expected)
+            if line:
+                matching = [item for item in new if re.search(line, item)]
+                good = good and bool(matching)
+                new = matching + [item for item in new if item not in matching]
         print("%s: %s: exit %d, expected %s%s" % ("ok" if good else "WRONG", label, code,
               "0" if expected is None else "a new FAIL of " + " or ".join(sorted(expected)),
               "; " + new[0] if new else ""))

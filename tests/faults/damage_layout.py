@@ -63,22 +63,41 @@ def swap_flavour(text):
     return text[:start] + body + text[end:]
 
 
-def untie_spare(text):
+def untie_spare(text, cluster):
     start = text.index("\nNETS ")
-    match = re.compile(r" \( (spare_\d{2}_\d{2}_nand2_0) A \)").search(text, start)
+    match = re.compile(r" \( (spare_%s_nand2_0) A \)" % (cluster or r"\d{2}_\d{2}")).search(text, start)
     if not match:
         sys.exit("no spare NAND input in the NETS section")
     print("input A of %s taken off its tie net" % match.group(1))
     return text[:match.start()] + text[match.end():]
 
 
+# A pin of a used spare goes back onto its cluster's tie net, as if the change had left it out.
+def retie_spare(text, pin):
+    inst, name = pin.split("/")
+    start = text.index("\nNETS ")
+    entry = " ( %s %s )" % (inst, name)
+    position = text.find(entry, start)
+    if position < 0:
+        sys.exit("no pin %s in the NETS section" % pin)
+    text = text[:position] + text[position + len(entry):]
+    tie = "_".join(inst.split("_")[:3]) + "_low"
+    match = re.compile(r"^\s*- %s(?= )" % re.escape(tie), re.M).search(text, start)
+    if not match:
+        sys.exit("no tie net %s" % tie)
+    print("pin %s moved back onto %s" % (pin, tie))
+    return text[:match.end()] + entry + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["register-off-site", "register-out-of-slice", "signal-wire-m8", "slvt-share",
-                                                      "spare-untied"])
+                                                      "spare-untied", "spare-retied"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", default="")
     parser.add_argument("--slices", type=int, default=256)
+    parser.add_argument("--cluster", default="", help="spare-untied: the cluster, CC_RR; default the first in the DEF")
+    parser.add_argument("--pin", default="", help="spare-retied: INSTANCE/PIN of a used spare")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -88,7 +107,9 @@ def main():
     elif args.fault == "signal-wire-m8":
         text = raise_wire(text)
     elif args.fault == "spare-untied":
-        text = untie_spare(text)
+        text = untie_spare(text, args.cluster)
+    elif args.fault == "spare-retied":
+        text = retie_spare(text, args.pin)
     else:
         text = swap_flavour(text)
 
