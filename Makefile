@@ -11,7 +11,7 @@ SIGNOFF_RECORD ?=
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
   lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture \
-  compact-power-groups access-views access-signoff-function access-signoff-run access-picture access-power-groups
+  compact-power-groups access-views access-mutants access-signoff-function access-signoff-run access-picture access-power-groups
 
 all: layout
 
@@ -318,6 +318,11 @@ access-views:
 	@for view in $(AE_VIEWS); do cp $(BUILD)/$(TOP)_compact_eco/handoff/$$view views/1.5/$$view; done
 	@echo "access-views: $(words $(AE_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_compact_eco/handoff/work/source.txt) copied to views/1.5/"
 
+# HAND-MADE MUTANTS OF THE ACCESS ERROR PATCH
+# Each must fail the register block's bench or one of the top bench's access error runs.
+access-mutants: access-src
+	bash tests/faults/access_mutants.sh
+
 # SIGN-OFF OF RELEASE 1.5
 AE_SIGNOFF_CONFIG := signoff/$(TOP)_compact_eco.toml
 AE_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
@@ -352,3 +357,32 @@ doc/images/layout_access.png: $(BUILD)/$(TOP)_compact_eco/final/final.gds flow/a
 doc/images/access_unrouted.png: $(BUILD)/$(TOP)_compact_eco/final/final.gds flow/access_picture.py flow/config_compact_eco.mk
 	QT_QPA_PLATFORM=offscreen $(PYTHON) flow/access_picture.py --def $(BUILD)/$(TOP)_compact_eco/eco/edited.def \
 	  $(AE_PICTURE_LEFS) --changes $(BUILD)/$(TOP)_compact_eco/eco/changes.txt --used flow/config_compact_eco.mk --out $@
+
+# DRC WINDOWS OF RELEASE 1.5
+# As for the ECO of 1.1: draws with further seeds, each in its own folder, and a check that the whole run's
+# draw and these together read every window that holds a net routed again.
+AE_DRC_SEEDS  ?= 2 3 4 5
+AE_DRC_DRAWS  ?= $(BUILD)/signoff/$(TOP)_compact_eco $(foreach seed,$(AE_DRC_SEEDS),$(BUILD)/signoff/$(TOP)_compact_eco_drc_seed$(seed))
+
+.PHONY: access-drc-draws access-drc-windows access-drc-windows-selftest
+access-drc-draws: access-src
+	@for seed in $(AE_DRC_SEEDS); do \
+	  signoff run $(AE_SIGNOFF_CONFIG) --only drc --seed $$seed -j 2 --out $(BUILD)/signoff/$(TOP)_compact_eco_drc_seed$$seed \
+	    > $(BUILD)/signoff/$(TOP)_compact_eco_drc_seed$$seed.log 2>&1 & \
+	done; wait
+	@status=0; for seed in $(AE_DRC_SEEDS); do \
+	  echo "seed $$seed: $$(tail -n 1 $(BUILD)/signoff/$(TOP)_compact_eco_drc_seed$$seed.log)"; \
+	  grep -q '^SIGNOFF PARTIAL.*1 passed' $(BUILD)/signoff/$(TOP)_compact_eco_drc_seed$$seed.log || status=1; \
+	done; exit $$status
+
+access-drc-windows:
+	$(PYTHON) tests/checks/eco_drc_windows.py --def $(BUILD)/$(TOP)_compact_eco/final/final.def \
+	  --changes $(BUILD)/$(TOP)_compact_eco/eco/changes.txt --nets $(BUILD)/$(TOP)_compact_eco/eco/nets_routed_again.txt \
+	  --draws $(AE_DRC_DRAWS)
+
+access-drc-windows-selftest:
+	@mkdir -p $(BUILD)/$(TOP)_compact_eco/checks
+	@if $(MAKE) --no-print-directory access-drc-windows AE_DRC_DRAWS=$(BUILD)/$(TOP)_compact_eco/checks \
+	  > $(BUILD)/$(TOP)_compact_eco/checks/drc_windows_no_draw.log 2>&1; then echo "FAIL: a folder with no window passed"; exit 1; fi
+	@grep 'no window GDS' $(BUILD)/$(TOP)_compact_eco/checks/drc_windows_no_draw.log
+	@echo "pass: a folder with no window fails"

@@ -47,6 +47,9 @@ foreach line [list "cells added $added" "cells removed $removed" "cells resized 
 }
 foreach name $touched { puts $report "net $name" }
 close $report
+set report [open $out/nets_routed_again.txt w]
+foreach name $touched { puts $report $name }
+close $report
 if {$added || $removed || [llength $resized] || [llength $moved]} {
   error "access eco: a metal-only change may not add, remove, resize or move a cell, see $out/changes.txt"
 }

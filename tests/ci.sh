@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and exits non-zero if any failed. Four chains of steps run side
+# Runs every CI step, even after a failure, and exits non-zero if any failed. Five chains of steps run side
 # by side once the inputs that they share are made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -13,6 +13,7 @@ step steps-selftest bash tests/steps_selftest.sh
 step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
+step access-src make access-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
@@ -84,10 +85,20 @@ compact_chain() {
   step compact-signoff-early make compact-signoff-early
 }
 
+# RELEASE 1.5, ACCESS ERROR
+# The function of the patch on its copy. Its layout is a change on 1.4's routed database, which CI does not
+# build, and the hand-made mutants take a quarter of an hour, so both run in make signoff.
+access_chain() {
+  step access-signoff-function make access-signoff-function
+  step access-xcheck make access-xcheck
+  step access-unit make access-unit
+}
+
 chain release release_chain
 chain grade grade_chain
 chain lp lp_chain
 chain compact compact_chain
+chain access access_chain
 join_chains
 
 finish ci

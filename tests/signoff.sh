@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333, release 1.3 and
-# release 1.4 beside them, runs the sign-off command in full on all five and the project's own sign-off
-# scripts, and exits non-zero unless every step passed and all five verdicts are SIGNOFF PASS.
+# Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333, release 1.3,
+# release 1.4 and the metal-only change of release 1.5 on 1.4 beside them, runs the sign-off command in full on
+# all six and the project's own sign-off scripts, and exits non-zero unless every step passed and all six
+# verdicts are SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
@@ -14,6 +15,7 @@ FINAL="$BUILD/kalix_mfe/final"
 step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
+step access-src make access-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
@@ -108,12 +110,41 @@ compact_chain() {
   step compact-vt-share make compact-check-vt
   step compact-spares make compact-check-spares
   step compact-spares-selftest make compact-check-spares-selftest
+
+  # Release 1.5, the access error flag on 1.4's spare cells
+  step access-count make access-count
+  step access-layout make access-layout-all
+  step access-arcs make access-arcs
+  step access-picture make access-picture
+  step access-handoff make access-handoff
+  step access-equiv-final make access-equiv-final
+  step access-check-models make access-check-models
+  step access-signoff make access-signoff-run
+  step access-final-checks make access-final-checks
+  step access-scan-shift make access-check-scan
+  step access-vt-share make access-check-vt
+  step access-spares make access-check-spares
+  step access-spares-selftest make access-check-spares-selftest
+  step access-drc-draws make access-drc-draws
+  step access-drc-windows make access-drc-windows
+  step access-drc-windows-selftest make access-drc-windows-selftest
 }
 
 chain release release_chain
 chain grade grade_chain
 chain lp lp_chain
+# RELEASE 1.5, FUNCTION OF THE PATCH
+# Its synthesis, the reference of the sign-off's equivalence check, is done long before 1.4's layout, which the
+# change in the chain above follows. The hand-made mutants take about 25 minutes, so they run here.
+access_chain() {
+  step access-synthesis make access-synth SYNTH_SCRATCH=/tmp/kalix-synth-access
+  step access-xcheck make access-xcheck
+  step access-unit make access-unit
+  step access-mutants make access-mutants
+}
+
 chain compact compact_chain
+chain access access_chain
 join_chains
 
 finish signoff

@@ -91,6 +91,7 @@ def touched_windows(def_path, added, nets):
 # and long wires stay whole, while the vias are cut at the halo, so the box of the vias V1 to V7 (GDS layers
 # 21 to 75 of the platform's map) is the window and its halo.
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75)
+HALO_UM = 0.7
 
 
 def read_windows(folder):
@@ -108,10 +109,18 @@ def read_windows(folder):
             if layout.get_info(index).layer in VIA_LAYERS:
                 vias += db.Region(top.begin_shapes_rec(index))
         box = vias.bbox().to_dtype(layout.dbu)
-        if vias.is_empty() or not (WINDOW_UM / 2 <= box.width() <= WINDOW_UM + 2 and
-                                   WINDOW_UM / 2 <= box.height() <= WINDOW_UM + 2):
+        if vias.is_empty() or box.width() > WINDOW_UM + 2 or box.height() > WINDOW_UM + 2:
             raise SystemExit("drc windows: FAIL, cannot place the window of %s (vias in %s)" % (path, box))
         window = window_of(box.center().x, box.center().y)
+        # A window mostly under a macro has vias in part of it only. It is placed where exactly one window,
+        # grown by its halo, holds the whole box.
+        if box.width() < WINDOW_UM / 2 or box.height() < WINDOW_UM / 2:
+            holders = [(ix, iy) for ix in range(window[0] - 1, window[0] + 2) for iy in range(window[1] - 1, window[1] + 2)
+                       if ix * TILE[0] - HALO_UM <= box.left and box.right <= (ix + 1) * TILE[0] + HALO_UM
+                       and iy * TILE[1] - HALO_UM <= box.bottom and box.top <= (iy + 1) * TILE[1] + HALO_UM]
+            if len(holders) != 1:
+                raise SystemExit("drc windows: FAIL, cannot place the window of %s (vias in %s)" % (path, box))
+            window = holders[0]
         if window in windows:
             raise SystemExit("drc windows: FAIL, %s places a second window at %s" % (path, window))
         windows.add(window)
@@ -137,13 +146,17 @@ def main():
     if not args.changes or not args.nets:
         raise SystemExit("drc windows: FAIL, --changes and --nets are needed without --all-windows")
 
+    # A metal-only change adds no cell, and says so in its changes file.
     added = set()
+    metal_only = False
     for line in open(args.changes):
         words = line.split()
         if len(words) == 2 and words[0] == "added":
             added.add(words[1])
+        if words == ["cells", "added", "0"]:
+            metal_only = True
     nets = {line.strip() for line in open(args.nets) if line.strip()}
-    if not added or not nets:
+    if not nets or not (added or metal_only):
         raise SystemExit("drc windows: FAIL, no added cells or no nets routed again listed")
 
     targets = touched_windows(args.def_path, added, nets)
