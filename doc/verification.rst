@@ -166,3 +166,49 @@ Known weaknesses of release 1.4:
 - The clock of the spare flip-flop beside the register block is chosen after global placement and checked on the final layout. A later change that moves the ``clk_fab`` registers far can make the check name another spare.
 - Hold repair left 2,873 hold buffers against 1,862 in release 1.3, most of the increase on short paths from the wrappers' gated registers, and the skew that causes it was not traced (r19).
 - DRC was read in the windows that the sign-off runs drew (README), not over the whole die.
+
+Release 1.5
+-----------
+
+Release 1.5 changes the bench with the RTL, in the same patch. The bench's register model tracks STATUS[4] through every access of every run: each ERROR sets it, a fabric reset clears it, a legal STATUS read is checked against it and then clears it, a core reset leaves it alone, and bits 31 to 5 must read 0. Each access result records the ``clk_fab`` edge that took its address phase, so that a run can check that a read was taken right behind an ERROR or in the first cycle after a reset. Two runs are new:
+
+- ``+test=access_error``: 30 ERRORs of five kinds (unknown address, a write to a register other than CTRL, a size other than a word, a misaligned address, and ERROR accesses to STATUS itself), each with a STATUS read right behind it, its address phase taken two edges after the ERROR's (the edge that ends the second ERROR cycle), which returns 1, and a second read that returns 0. Reads of other registers, IDLE and BUSY transfers at STATUS and another slave's wait states must leave the flag set. Two to seven ERRORs before one read give one flag, an ERROR access to STATUS with the flag set leaves it set, and 192 random accesses run under traffic.
+- ``+test=access_reset``: a fabric reset in mid-traffic after an ERROR, in the ERROR's first cycle and right after it (the next read returns 0); a core reset alone of 16 cycles, the minimum length, in mid-traffic (the next read returns 1), with a STATUS read inside it that shows STATUS[0] = 1; both resets together (0); an ERROR and a STATUS read as the first access after each reset, 22 first-cycle accesses in all.
+
+The sign-off allows at most 12 runs, so 1.5's list joins the three counter clear runs into ``+test=clear_all``, which runs all of their parts. The locked bench of 1.4 and its twelve runs stay as they are. On the patched copy the twelve runs pass in about 1.3 s of simulation, at 68 cycles per pair and a latency of 80, and coverage is 99.46% of lines and 99.16% of branches. On release 1.3's RTL the two new runs fail, as the released ``+test=ahb`` does now that its STATUS reads expect bit 4.
+
+The register block has a unit bench on the patched copy (``tests/unit/access``, ``make access-unit``), built from release 1.1's. It can hold ``ahb_hready`` high in the first ERROR cycle, which a compliant interconnect never does, so that a set and a clear land on one edge, and it holds ``core_in_reset`` high through reads. It passes 28,034 checks and fails unless every new case is reached.
+
+``make access-mutants`` applies seven hand-made mutants of the patch to copies of the patched RTL and requires each to fail the unit bench or one of the two new runs with a failing check line, while the unmutated copy passes all three. It refuses a mutant that does not apply, leaves ``mfe_regs.sv`` unchanged or touches another file, and was seen to fail on one of each and on a comment-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - set from the ERROR's second cycle
+     - unit bench, access_error, access_reset
+   * - set one access late
+     - unit bench, access_error, access_reset
+   * - cleared by any read
+     - unit bench, access_error, access_reset
+   * - clear winning over set
+     - unit bench
+   * - kept through a fabric reset
+     - unit bench, access_reset
+   * - cleared by the synchronized core reset
+     - unit bench, access_reset
+   * - read on bit 3
+     - unit bench, access_error, access_reset
+
+The four-state reset check runs on the patched copy (``make access-xcheck``). The final netlist is proved equal to the patched RTL (``make access-equiv-final``), and the sign-off's equiv and rtl checks judge it against the patched synthesis and RTL. The spare, floorplan and scan checks take the used spares of ``flow/config_compact_eco.mk``, and their self-tests fail them on a used spare pin left on the tie net, on a used pin on the wrong net, on an unused spare connected, on a listed spare that the layout lacks and on an unused spare flip-flop spliced into a chain. The sign-off plants an unused spare input taken off its tie net and a used spare pin put back on it.
+
+Known weaknesses of release 1.5:
+
+- A set and a clear at one edge need ``ahb_hready`` high in the first ERROR cycle, which the top bench never drives, so the mutant in which the clear wins is caught by the unit bench alone.
+- No port tells a debugger's read from any other, so the debugger's clear is not tested apart from any other STATUS read.
+- Neither bench takes a fabric reset at exactly the edge that ends the second ERROR cycle; the first ERROR cycle and the edge after the ERROR are covered.
+- The four-state reset check's run makes no ERROR access, so it barely reaches the flag. The two new runs were also run in the four-state simulator on two seeds, with no unknown reported.
+- The mutant runner builds the top bench with the sign-off's simulator options but not its probe files, so it is not the sign-off's exact build.
+- The unit bench drives ``core_in_reset`` at random in every cycle, which the synchronizer's output never does.
+- After the change no ``clk_fab`` spare flip-flop is left, and the sites at the north-west corner lie up to 24.6 um from an unused XOR2 (r22).
