@@ -216,3 +216,33 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 50,547
      - 7,976
+   * - `r21 <r21_release_1_5_count.rst>`_
+     - 6167249
+     - release 1.5: the count on 1.4's database (every term an existing net, five gates and the flip-flop of cluster 01_14, 15 nets, every new arc over the hold margin with no padding)
+     - not timed
+     -
+     - +21.9 on the new arcs
+     -
+     -
+     - 50,547
+     - 7,976
+   * - `r22 <r22_release_1_5_layout.rst>`_
+     - 594951a
+     - release 1.5: the metal-only change on 1.4's database (15 nets routed again and no other), extraction, GDS, hand-off, partial sign-offs (frozen first failed on its own layer list)
+     - +45.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 50,547
+     - 7,976
+   * - `r23 <r23_release_1_5.rst>`_
+     - fd68a1d
+     - release 1.5: make signoff of releases 1.0, 1.1, speed grade 1333 and releases 1.3, 1.4 and 1.5 in a clean checkout (PASS, 1.5's record written)
+     - +45.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 50,547
+     - 7,976

@@ -83,6 +83,27 @@ kalix_mfe_compact,setup_slack_ns,0.045675
 kalix_mfe_compact,synth_cells,42668
 kalix_mfe_compact,timed_endpoints,42784
 kalix_mfe_compact,wire_length_um,533336
+kalix_mfe_compact-eco,bench_cycles_per_pair,68
+kalix_mfe_compact-eco,bench_digit_width,8
+kalix_mfe_compact-eco,bench_latency_max_cycles,80
+kalix_mfe_compact-eco,bench_latency_min_cycles,80
+kalix_mfe_compact-eco,cell_area_um2,7975.8
+kalix_mfe_compact-eco,core_area_um2,22870.8
+kalix_mfe_compact-eco,die_area_um2,23542.6
+kalix_mfe_compact-eco,digit_width,8
+kalix_mfe_compact-eco,excepted_endpoints,820
+kalix_mfe_compact-eco,exceptions,7
+kalix_mfe_compact-eco,hold_slack_ns,0.006254
+kalix_mfe_compact-eco,latency_over_640_per_w,0
+kalix_mfe_compact-eco,latency_spread_cycles,0
+kalix_mfe_compact-eco,max_delays_ns,10.8889
+kalix_mfe_compact-eco,pair_interval_over_640_per_w,-12
+kalix_mfe_compact-eco,period_ns,0.888889
+kalix_mfe_compact-eco,power_mw,38.2638
+kalix_mfe_compact-eco,setup_slack_ns,0.045674
+kalix_mfe_compact-eco,synth_cells,41613
+kalix_mfe_compact-eco,timed_endpoints,42788
+kalix_mfe_compact-eco,wire_length_um,533365
 kalix_mfe_lp,bench_cycles_per_pair,68
 kalix_mfe_lp,bench_digit_width,8
 kalix_mfe_lp,bench_latency_max_cycles,80
