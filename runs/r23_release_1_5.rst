@@ -43,3 +43,12 @@ Release 1.5 in this run:
      - count, ECO stage, arcs, picture, hand-off, equivalence, models, slice, floorplan, scan shift (chain 8 at 152), VT share, spare check and self-test, DRC windows and self-test, unit bench, four-state check, seven hand-made mutants caught (31.7 minutes)
 
 Every step of the other releases passed as in r20. Nothing is pending.
+
+Release run and CI
+------------------
+
+``signoff run signoff/kalix_mfe_compact_eco.toml --release`` on the release commit 939f6dc, in the same clone and build, compared the record that this run wrote and the lock, and ended::
+
+    SIGNOFF PASS kalix_mfe_compact-eco: 32 passed; not applicable: antenna, levels
+
+A clean clone of 939f6dc ran ``.ci/run`` with an empty home folder: ``ci: 59 passed, 0 failed`` in 774 s (12.9 minutes), with release 1.5's function group, four-state check and unit bench in a fifth chain.
