@@ -22,9 +22,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macro has one timing view for every corner, so its arcs carry 10% each way.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# The SRAM macro has one timing view for every corner, so its arcs carry 10% each way. A derivative on
+# another macro names it in sram_master before sourcing this file.
+if {![info exists sram_master]} {
+    set sram_master fakeram7_64x256
+}
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$sram_master]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$sram_master]
 
 # CROSSINGS
 # Every path between the clocks ends on a two-flop synchronizer (enable, snapshot request and acknowledge,

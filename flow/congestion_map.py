@@ -21,9 +21,11 @@ text = open(args.def_file).read()
 units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
 die = [int(v) for v in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M).groups()]
 macros = []
-for match in re.finditer(r"^- \S+ fakeram7_64x256 .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
-    x, y = int(match.group(1)), int(match.group(2))
-    macros.append((x, y, x + int(33.25 * units), y + int(46.8 * units)))
+SIZES = {"fakeram7_64x256": (33.25, 46.8), "fakeram7_256x256": (33.25, 84.0)}
+for match in re.finditer(r"^- \S+ (fakeram7_\w+) .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+    width, height = SIZES[match.group(1)]
+    x, y = int(match.group(2)), int(match.group(3))
+    macros.append((x, y, x + int(width * units), y + int(height * units)))
 step = int(round(args.gcell * units))
 columns = (die[2] - die[0] + step - 1) // step
 rows = (die[3] - die[1] + step - 1) // step

@@ -308,7 +308,15 @@ foreach pin $sram_pins gate $::sram_gates {
   }
   $pin connect $net
   lassign [$pin getAvgXY] found pin_x y
-  set x [expr {[[[$pin getInst] getBBox] xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+  set macro_box [[$pin getInst] getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    # Pins facing west: the buffer and the gate stand west of the halo.
+    set width [$buffer_master getWidth]
+    if {$gate ne ""} { incr width [[$gate getMaster] getWidth] }
+    set x [expr {[$macro_box xMin] - [ord::microns_to_dbu $::env(MACRO_HALO)] - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+  }
   set x [expr {$x - $x % [$site getWidth]}]
   set y [expr {$y - $y % [$site getHeight]}]
   $buffer setLocation $x $y

@@ -61,17 +61,46 @@ east_x = snap(core[2] - float(config["MACRO_EAST_OFFSET"]) - macro_width, 2 * si
 centre_y = (core[1] + core[3]) / 2
 macro_grid = 2.16  # rows and M4 tracks both repeat on it
 placements = {}
-for column, names in ((west_x, lib.WEST_MACROS), (east_x, lib.EAST_MACROS)):
-    height = len(names) * macro_height + (len(names) - 1) * gap
-    top = snap(centre_y + height / 2, macro_grid)
-    for index, name in enumerate(names):
-        y = top - (index + 1) * macro_height - index * gap
-        y = math.floor(y / macro_grid + 1e-9) * macro_grid
-        placements[name] = (column, y)
+orients = {}
+facings = {}
+if not config.get("MACRO_COLUMNS", "").strip():
+    for column, names in ((west_x, lib.WEST_MACROS), (east_x, lib.EAST_MACROS)):
+        height = len(names) * macro_height + (len(names) - 1) * gap
+        top = snap(centre_y + height / 2, macro_grid)
+        for index, name in enumerate(names):
+            y = top - (index + 1) * macro_height - index * gap
+            y = math.floor(y / macro_grid + 1e-9) * macro_grid
+            placements[name] = (column, y)
+            orients[name] = "MY"
+            facings[name] = "east"
+else:
+    # Three or more columns: the first at the west offset, the last at the east offset, and each inner
+    # one MACRO_INNER_GAP west of its eastern neighbour (0 abuts them back to back). A column facing west
+    # keeps the master's orientation. A column placed south has its lowest halo on the core's edge.
+    columns = lib.macro_columns(config)
+    inner_gap = float(config.get("MACRO_INNER_GAP", "0"))
+    xs = [None] * len(columns)
+    xs[0] = west_x
+    xs[-1] = east_x
+    for index in range(len(columns) - 2, 0, -1):
+        xs[index] = snap(xs[index + 1] - inner_gap - macro_width, 2 * site_width, core[0])
+    for column, (names, facing, align) in zip(xs, columns):
+        height = len(names) * macro_height + (len(names) - 1) * gap
+        if align == "south":
+            bottom = math.ceil((core[1] + halo) / macro_grid - 1e-9) * macro_grid
+            top = bottom + height
+        else:
+            top = snap(centre_y + height / 2, macro_grid)
+        for index, name in enumerate(names):
+            y = top - (index + 1) * macro_height - index * gap
+            y = math.floor(y / macro_grid + 1e-9) * macro_grid
+            placements[name] = (column, y)
+            orients[name] = "MY" if facing == "east" else "R0"
+            facings[name] = facing
 
 for name, (x, y) in placements.items():
     inst = macros[name]
-    inst.setOrient("MY")
+    inst.setOrient(orients[name])
     inst.setLocation(to_dbu(x), to_dbu(y))
     inst.setPlacementStatus("FIRM")
     odb.dbBox_create(inst, to_dbu(halo), to_dbu(halo), to_dbu(halo), to_dbu(halo))
@@ -82,8 +111,12 @@ for name, (x, y) in placements.items():
 # 521 signal pins need room for their wires to fan out.
 channel = float(config["MACRO_PIN_CHANNEL"])
 for name, (x, y) in placements.items():
-    x1 = x + macro_width + halo
-    box = (to_dbu(x1), to_dbu(y - halo), to_dbu(min(x1 + channel, core[2])), to_dbu(y + macro_height + halo))
+    if facings[name] == "east":
+        x1 = x + macro_width + halo
+        box = (to_dbu(x1), to_dbu(y - halo), to_dbu(min(x1 + channel, core[2])), to_dbu(y + macro_height + halo))
+    else:
+        x2 = x - halo
+        box = (to_dbu(max(x2 - channel, core[0])), to_dbu(y - halo), to_dbu(x2), to_dbu(y + macro_height + halo))
     blockage = odb.dbBlockage_create(block, *box)
     blockage.setSoft()
 
@@ -229,7 +262,7 @@ with open(os.path.join(results, "outline.txt"), "w") as report:
     print("taps %d" % taps, file=report)
     for name in lib.MACROS:
         x, y = placements[name]
-        print("macro_%s %.3f %.3f MY" % (name, x, y), file=report)
+        print("macro_%s %.3f %.3f %s" % (name, x, y, orients[name]), file=report)
 print(open(os.path.join(results, "outline.txt")).read())
 
 design.writeDef(def_out)

@@ -25,6 +25,33 @@ WEST_MACROS = ["k", "x"]
 EAST_MACROS = ["y", "d", "e"]
 
 
+def macro_columns(config):
+    """Macro columns west to east as (names north to south, side the pins face, vertical placement).
+
+    MACRO_COLUMNS reads like "k,x:east:centre d:west:centre y,e:east:south". Without it the macros stand
+    in the two columns of the first floorplan, every pin facing east.
+    """
+    text = config.get("MACRO_COLUMNS", "").strip()
+    if not text:
+        return [(WEST_MACROS, "east", "centre"), (EAST_MACROS, "east", "centre")]
+    columns = []
+    for item in text.split():
+        names, facing, align = item.split(":")
+        if facing not in ("east", "west") or align not in ("centre", "south"):
+            raise RuntimeError("MACRO_COLUMNS: bad column %s" % item)
+        columns.append((names.split(","), facing, align))
+    placed = sorted(name for names, _, _ in columns for name in names)
+    if placed != sorted(MACROS):
+        raise RuntimeError("MACRO_COLUMNS names %s, not the five macros" % " ".join(placed))
+    return columns
+
+
+def strip_bounds(config):
+    """Macros west and east of the two arrays: the first column and the second."""
+    columns = macro_columns(config)
+    return columns[0], columns[1]
+
+
 def settings():
     """Flow settings from the environment, with flow/config.mk filling what make did not export."""
     values = {}

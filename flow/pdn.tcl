@@ -39,7 +39,11 @@ add_pdn_connect -grid core -layers "$strap_horizontal $strap_vertical" -cut_pitc
 # The macros' supply pins are horizontal M4 bars, so they reach the M9 straps above through via stacks.
 # Each stack keeps three columns of cuts: as wide as the 1.6 um strap, its M7 pads would break the
 # 640 nm limit on horizontal M7 shapes.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE -halo $::env(MACRO_HALO)
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] -voltage_domains CORE -halo $::env(MACRO_HALO)
 add_pdn_connect -grid sram -layers "M4 $strap_vertical" -cut_pitch "$cut $cut" -max_columns 3
 
 pdngen

@@ -21,9 +21,10 @@ write_def $out/global.def
 
 # SPARE FLIP-FLOPS BESIDE THE REGISTER BLOCK
 # Every spare flip-flop is clocked from an ungated port net, so that no spare is an unclocked register and
-# the tree builder times it like any sink. The spare nearest the middle of the clk_fab registers (the median
-# of their x and of their y, which the reset synchronizer on the south edge does not pull away from the
-# register block) takes clk_fab, and the others keep clk_core.
+# the tree builder times it like any sink. The SPARE_FAB_FLOPS spares nearest the middle of the clk_fab
+# registers (the median of their x and of their y, which the reset synchronizer on the south edge does not
+# pull away from the register block) take clk_fab, one unless the settings say more, and the others keep
+# clk_core.
 proc clock_domain {flop} {
   set net [[$flop findITerm CLK] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -59,18 +60,20 @@ proc spare_clocks {} {
   if {![llength $spares] || ![llength $fab_x]} { return }
   set middle_x [median $fab_x]
   set middle_y [median $fab_y]
-  set nearest ""
+  set ranked {}
   foreach spare $spares {
     lassign [$spare getLocation] x y
-    set distance [expr {abs($middle_x - $x) + abs($middle_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $spare] }
+    lappend ranked [list [expr {abs($middle_x - $x) + abs($middle_y - $y)}] [$spare getName] $spare]
   }
-  lassign $nearest distance spare
-  set pin [$spare findITerm CLK]
-  $pin disconnect
-  $pin connect [$block findNet clk_fab]
-  puts [format "spare cells: %d flip-flops, %s on clk_fab, %.1f um from the middle of the clk_fab registers" \
-    [llength $spares] [$spare getName] [ord::dbu_to_microns $distance]]
+  set count [expr {[info exists ::env(SPARE_FAB_FLOPS)] ? $::env(SPARE_FAB_FLOPS) : 1}]
+  foreach item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] {
+    lassign $item distance name spare
+    set pin [$spare findITerm CLK]
+    $pin disconnect
+    $pin connect [$block findNet clk_fab]
+    puts [format "spare cells: %d flip-flops, %s on clk_fab, %.1f um from the middle of the clk_fab registers" \
+      [llength $spares] [$spare getName] [ord::dbu_to_microns $distance]]
+  }
 }
 spare_clocks
 

@@ -22,9 +22,13 @@ channel = lib.dbu(design, float(config["MACRO_PIN_CHANNEL"]))
 # The arrays take the span between the K and X column (pins and their channel included) and the Y, D
 # and E column, the decomposition in its west half and the endomorphism in its east half. Each
 # register has a fraction of its strip and a row within its slice, so no two columns share a site.
+# A second column that faces west keeps its pin channel clear of the strips too.
 macros = lib.find_macros(block)
-west_edge = max(macros[name].getBBox().xMax() for name in lib.WEST_MACROS) + halo + channel
-east_edge = min(macros[name].getBBox().xMin() for name in lib.EAST_MACROS) - halo
+(west_names, _, _), (east_names, east_facing, _) = lib.strip_bounds(config)
+west_edge = max(macros[name].getBBox().xMax() for name in west_names) + halo + channel
+east_edge = min(macros[name].getBBox().xMin() for name in east_names) - halo
+if east_facing == "west":
+    east_edge -= channel
 strip = (east_edge - west_edge) // 2
 edge_gap = 4 * site_width
 reach = lib.dbu(design, 20.0)
@@ -98,7 +102,7 @@ def row_y(index):
 # Where a macro lies flush with the core's west edge, no row of a slice behind it reaches the edge. The
 # input stream register of such a slice sits east of the column instead, next to the macros' write pins,
 # with room to its west for the port buffer that the tree stage places beside it.
-flush_west = [name for name in lib.WEST_MACROS if macros[name].getBBox().xMin() - halo <= core.xMin()]
+flush_west = [name for name in west_names if macros[name].getBBox().xMin() - halo <= core.xMin()]
 behind_x = max([macros[name].getBBox().xMax() for name in flush_west] or [0]) + halo + 8 * site_width
 
 

@@ -67,6 +67,22 @@ def check_outline(report, settings, design, macros, scan_area):
     report.check(abs(height / width - aspect) < 1e-3, "die %.3f x %.3f um, height over width %.4f" % (width, height, height / width))
 
 
+def macro_columns(settings):
+    """Columns west to east as (names, side the pins face, vertical placement), as the floorplan reads them."""
+    text = settings.get("MACRO_COLUMNS", "").strip()
+    if not text:
+        return [(WEST_MACROS, "east", "centre"), (EAST_MACROS, "east", "centre")]
+    columns = []
+    for item in text.split():
+        parts = item.split(":")
+        if len(parts) != 3 or parts[1] not in ("east", "west"):
+            raise files.CheckError("MACRO_COLUMNS entry %s is not names:east|west:centre|south" % item)
+        columns.append((parts[0].split(","), parts[1], parts[2]))
+    if sorted(n for names, _, _ in columns for n in names) != sorted(WEST_MACROS + EAST_MACROS):
+        raise files.CheckError("MACRO_COLUMNS does not name each of the five macros once")
+    return columns
+
+
 def check_macros(report, settings, design, macros):
     core = files.core_box(design)
     halo = float(settings["MACRO_HALO"])
@@ -79,16 +95,19 @@ def check_macros(report, settings, design, macros):
             found[match.group(1)] = component
     if not report.check(sorted(found) == sorted(WEST_MACROS + EAST_MACROS), "the five SRAM macros are in the layout"):
         return
+    columns = macro_columns(settings)
+    facing = {name: side for names, side, _ in columns for name in names}
 
     # Pins of the master lie on its west edge, so a mirror about the vertical axis turns them east.
     master = macros[found["k"].master]
     signal_x = [(r[1] + r[3]) / 2 for pin, rects in master.pin_rects.items()
                 if pin not in ("VDD", "VSS") for r in rects]
     master_west = sum(signal_x) / len(signal_x) < master.width / 2
-    facing_east = "FN" if master_west else "N"
+    orient_for = {"east": "FN" if master_west else "N", "west": "N" if master_west else "FN"}
     boxes = {name: files.component_box(c, macros) for name, c in found.items()}
     for name, component in found.items():
-        report.check(component.orient == facing_east, "u_sram_%s is %s with its pins facing east" % (name, component.orient))
+        report.check(component.orient == orient_for[facing[name]], "u_sram_%s is %s with its pins facing %s"
+                     % (name, component.orient, facing[name]))
         report.check(component.status == "FIXED", "u_sram_%s is fixed" % name)
         report.check(component.halo is not None and min(component.halo) >= halo - 1e-6,
                      "u_sram_%s has a halo of at least %.2f um" % (name, halo))
@@ -97,26 +116,43 @@ def check_macros(report, settings, design, macros):
                      "u_sram_%s lies inside the core" % name)
 
     # Columns and order
-    west_x = {round(boxes[name][0], 3) for name in WEST_MACROS}
-    east_x = {round(boxes[name][0], 3) for name in EAST_MACROS}
-    report.check(len(west_x) == 1 and len(east_x) == 1, "K and X share one column, Y, D and E another")
-    report.check(max(boxes[n][2] for n in WEST_MACROS) < min(boxes[n][0] for n in EAST_MACROS),
-                 "the K and X column lies west of the Y, D and E column")
-    for column in (WEST_MACROS, EAST_MACROS):
-        tops = [boxes[name][3] for name in column]
-        report.check(tops == sorted(tops, reverse=True), "%s stand north to south in that order" % ", ".join(n.upper() for n in column))
+    lefts = [{round(boxes[name][0], 3) for name in names} for names, _, _ in columns]
+    labels = [", ".join(n.upper() for n in names) for names, _, _ in columns]
+    if len(columns) == 2:
+        report.check(all(len(x) == 1 for x in lefts), "K and X share one column, Y, D and E another")
+        report.check(max(boxes[n][2] for n in columns[0][0]) < min(boxes[n][0] for n in columns[1][0]),
+                     "the K and X column lies west of the Y, D and E column")
+    else:
+        report.check(all(len(x) == 1 for x in lefts), "each column shares one x: %s" % "; ".join(labels))
+        report.check(all(max(boxes[n][2] for n in west[0]) <= min(boxes[n][0] for n in east[0]) + 1e-6
+                         for west, east in zip(columns, columns[1:])),
+                     "the columns stand west to east in that order: %s" % "; ".join(labels))
+    for names, _, _ in columns:
+        tops = [boxes[name][3] for name in names]
+        report.check(tops == sorted(tops, reverse=True), "%s stand north to south in that order" % ", ".join(n.upper() for n in names))
 
-    # Flush with the core edge or with enough row beside it, on both sides of each column
-    for column in (WEST_MACROS, EAST_MACROS):
-        left = min(boxes[n][0] for n in column)
-        right = max(boxes[n][2] for n in column)
-        others = [boxes[n] for n in found if n not in column]
-        west_limit = max([core[0]] + [b[2] for b in others if b[2] <= left])
-        east_limit = min([core[2]] + [b[0] for b in others if b[0] >= right])
-        for label, gap in (("west", left - west_limit), ("east", east_limit - right)):
-            report.check(gap <= FLUSH_UM or gap - halo >= least_run,
+    # Each side of a column lies flush with the core edge, abuts another macro, or has enough rows beside
+    # it outside the halos (one halo to the core edge, two to a macro).
+    for names, _, _ in columns:
+        left = min(boxes[n][0] for n in names)
+        right = max(boxes[n][2] for n in names)
+        others = [boxes[n] for n in found if n not in names]
+        west_neighbour = [b[2] for b in others if b[2] <= left + 1e-6]
+        east_neighbour = [b[0] for b in others if b[0] >= right - 1e-6]
+        west_limit = max([core[0]] + west_neighbour)
+        east_limit = min([core[2]] + east_neighbour)
+        west_halos = 2 if west_neighbour and max(west_neighbour) > core[0] else 1
+        east_halos = 2 if east_neighbour and min(east_neighbour) < core[2] else 1
+        for label, gap, halos in (("west", left - west_limit, west_halos), ("east", east_limit - right, east_halos)):
+            rows = gap - halos * halo
+            if len(columns) == 2:
+                rows = gap - halo
+            report.check(gap <= FLUSH_UM or rows >= least_run,
+                         "%s column has %.2f um of rows on its %s side (flush, abutting or at least %.0f)"
+                         % ("".join(n.upper() for n in names), max(rows, 0.0) if gap > FLUSH_UM else 0.0, label, least_run)
+                         if len(columns) > 2 else
                          "%s column has %.2f um of rows on its %s side (flush or at least %.0f)"
-                         % ("".join(n.upper() for n in column), gap - halo, label, least_run))
+                         % ("".join(n.upper() for n in names), gap - halo, label, least_run))
 
     # Keep-outs: no row under a macro or its halo, and a soft band in front of each pin edge
     overlaps = 0
@@ -129,9 +165,14 @@ def check_macros(report, settings, design, macros):
                 overlaps += 1
     report.check(overlaps == 0, "no row runs under a macro or its halo (%d do)" % overlaps)
     for name, bx in boxes.items():
-        band = [b for b in design.blockages if b[0] == "PLACEMENT" and b[1]
-                and abs(b[3] - (bx[2] + halo)) < 0.01 and b[5] - b[3] >= min(channel, core[2] - bx[2] - halo) - 0.01
-                and b[4] <= bx[1] and b[6] >= bx[3]]
+        if facing[name] == "east":
+            band = [b for b in design.blockages if b[0] == "PLACEMENT" and b[1]
+                    and abs(b[3] - (bx[2] + halo)) < 0.01 and b[5] - b[3] >= min(channel, core[2] - bx[2] - halo) - 0.01
+                    and b[4] <= bx[1] and b[6] >= bx[3]]
+        else:
+            band = [b for b in design.blockages if b[0] == "PLACEMENT" and b[1]
+                    and abs(b[5] - (bx[0] - halo)) < 0.01 and b[5] - b[3] >= min(channel, bx[0] - halo - core[0]) - 0.01
+                    and b[4] <= bx[1] and b[6] >= bx[3]]
         report.check(bool(band), "soft blockage of %.2f um in front of the pins of u_sram_%s" % (channel, name))
 
     # Cells clear of macros and halos

@@ -191,8 +191,21 @@ def main():
     open(swapped, "w").write(swap_pin_places(text, "in_data[40]", "in_data[41]"))
     cases.append(("floorplan", "two data pins out of bit order", floorplan_args + ["--def", swapped], 1))
     turned = os.path.join(args.work, "macro_turned.def")
-    open(turned, "w").write(re.sub(r"(- u_sram_k[./\\]+u_macro fakeram7_64x256 \+ FIXED \( -?\d+ -?\d+ \) )FN", r"\1N", text))
+    open(turned, "w").write(re.sub(r"(- u_sram_k[./\\]+u_macro fakeram7_\w+ \+ FIXED \( -?\d+ -?\d+ \) )FN", r"\1N", text))
     cases.append(("floorplan", "an SRAM with its pins facing west", floorplan_args + ["--def", turned], 1))
+    # Where an inner column abuts its neighbour, a gap of 12 um leaves too few rows between the two halos.
+    columns = values.get("MACRO_COLUMNS", "").split()
+    if len(columns) > 2:
+        inner = columns[1].split(":")[0].split(",")
+        opened = text
+        for name in inner:
+            component = re.search(r"^\s*- (u_sram_%s[./\\]+u_macro) " % name, text, re.M).group(1)
+            opened = move_component(opened, component, -12000, 0)
+        path = os.path.join(args.work, "inner_column_gap.def")
+        open(path, "w").write(opened)
+        label = "".join(name.upper() for name in inner)
+        cases.append(("floorplan", "the %s column 12 um west of its neighbour" % label, floorplan_args + ["--def", path], 1,
+                      r"^FAIL: %s column has [0-9.]+ um of rows on its east side" % label))
     area = os.path.join(args.work, "scan_area_large.txt")
     lines = []
     for line in open(args.scan_area):

@@ -438,8 +438,9 @@ def main():
         counts[port] = counts.get(port, 0) + 1
         on_clock[component.name] = port
 
-    # The spare nearest the middle of the clk_fab registers (the median of their x and of their y) is on
-    # clk_fab, beside the register block, and every other spare is on clk_core.
+    # The SPARE_FAB_FLOPS spares nearest the middle of the clk_fab registers (the median of their x and of
+    # their y) are on clk_fab, beside the register block, and every other spare is on clk_core.
+    fab_count = int(settings.get("SPARE_FAB_FLOPS", "1"))
     fab = []
     for register in registers:
         domain, problem = netlist.clock_source(register.name, "CLK", gates=True)
@@ -453,19 +454,22 @@ def main():
     else:
         middle_x = sorted(c.x for c in fab)[len(fab) // 2]
         middle_y = sorted(c.y for c in fab)[len(fab) // 2]
-        beside = min(flops, key=lambda item: abs(item[1].x - middle_x) + abs(item[1].y - middle_y))[1]
-        distance = abs(beside.x - middle_x) + abs(beside.y - middle_y)
+        ranked = sorted(flops, key=lambda item: abs(item[1].x - middle_x) + abs(item[1].y - middle_y))
+        chosen = [component for _, component in ranked[:fab_count]]
         for key, component in flops:
-            want = "clk_fab" if component is beside else "clk_core"
+            want = "clk_fab" if any(component is other for other in chosen) else "clk_core"
             if on_clock.get(component.name, want) != want:
                 mismatched.append("%s on %s, not %s" % (files.plain(component.name), on_clock[component.name], want))
-        if distance > 2 * max(pitch_um[:2]):
-            mismatched.append("%s lies %.1f um from the middle of the clk_fab registers" % (files.plain(beside.name), distance))
+        for beside in chosen:
+            distance = abs(beside.x - middle_x) + abs(beside.y - middle_y)
+            if distance > 2 * max(pitch_um[:2]):
+                mismatched.append("%s lies %.1f um from the middle of the clk_fab registers" % (files.plain(beside.name), distance))
     report.check(flops and not untraced, "flip-flops: every clock traced through tree buffers and inverters alone to "
                  "a clock port, %s (%d not%s)" % (", ".join("%s %d" % (port, counts.get(port, 0)) for port in CLOCK_PORTS),
                                                   len(untraced), first(untraced)))
-    report.check(flops and not mismatched, "flip-flops: the spare nearest the middle of the clk_fab registers on clk_fab, "
-                 "every other on clk_core (%d faults%s)" % (len(mismatched), first(mismatched)))
+    nearest = "the spare nearest" if fab_count == 1 else "the %d spares nearest" % fab_count
+    report.check(flops and not mismatched, "flip-flops: %s the middle of the clk_fab registers on clk_fab, "
+                 "every other on clk_core (%d faults%s)" % (nearest, len(mismatched), first(mismatched)))
     return report.finish()
 
 

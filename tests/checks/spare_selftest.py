@@ -132,6 +132,19 @@ def main():
         layout.attach(scan_net, "%s_dff" % cluster, "SI")
     cases.append(("a spare flip-flop's SI on the scan net %s" % scan_net, {"flip-flops"}, scan_input))
 
+    # With more than one clk_fab spare asked for, one of them moved back to clk_core must fail.
+    if int(settings.get("SPARE_FAB_FLOPS", "1")) > 1:
+        flop_clocks = sorted((found, net) for net, body in layout.nets()
+                             for found in re.findall(r"\( (spare_\d{2}_\d{2}_dff) CLK \)", body))
+        on_fab = [name for name, net in flop_clocks if net and "clk_fab" in net]
+        core_net = next(net for name, net in flop_clocks if net and "clk_core" in net)
+
+        def fab_flop_to_core(layout):
+            layout.detach(on_fab[0], "CLK")
+            layout.attach(core_net, on_fab[0], "CLK")
+        cases.append(("the clk_fab spare %s moved to %s, %d of %d left" % (on_fab[0], core_net, len(on_fab) - 1,
+                      len(on_fab)), {"flip-flops"}, fab_flop_to_core))
+
     # CLUSTERS AND GRID
     cases.append(("the xor2 of %s removed" % cluster, {"clusters"},
                   lambda layout: layout.remove(re.escape(cluster + "_xor2"))))

@@ -89,15 +89,27 @@ def retie_spare(text, pin):
     return text[:match.end()] + entry + text[match.end():]
 
 
+def move_macro(text, name, microns, units):
+    pattern = re.compile(r"^(\s+- u_sram_%s[./\\]+u_macro \S+ \+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \) )" % name, re.M)
+    match = pattern.search(text)
+    if not match:
+        sys.exit("no macro u_sram_%s" % name)
+    x = int(match.group(2)) - int(round(microns * units))
+    print("u_sram_%s moved %.2f um west, from x %s to %d" % (name, microns, match.group(2), x))
+    return text[:match.start()] + "%s%d%s" % (match.group(1), x, match.group(3)) + text[match.end():]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=["register-off-site", "register-out-of-slice", "signal-wire-m8", "slvt-share",
-                                                      "spare-untied", "spare-retied"])
+                                                      "spare-untied", "spare-retied", "macro-west"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", default="")
     parser.add_argument("--slices", type=int, default=256)
     parser.add_argument("--cluster", default="", help="spare-untied: the cluster, CC_RR; default the first in the DEF")
     parser.add_argument("--pin", default="", help="spare-retied: INSTANCE/PIN of a used spare")
+    parser.add_argument("--macro", default="d", help="macro-west: the macro, k, x, y, d or e")
+    parser.add_argument("--um", type=float, default=12.0, help="macro-west: how far")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -110,6 +122,8 @@ def main():
         text = untie_spare(text, args.cluster)
     elif args.fault == "spare-retied":
         text = retie_spare(text, args.pin)
+    elif args.fault == "macro-west":
+        text = move_macro(text, args.macro, args.um, units)
     else:
         text = swap_flavour(text)
 
