@@ -9,6 +9,7 @@ HANDOFF_SDC_DIR    := $(HANDOFF_WORK)/sdc
 HANDOFF_GDS        ?= $(BUILD)/$(TOP)/final/final.gds
 EXTRACTION_RULES   ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_FUNC_SDC   ?= constraints/$(TOP)_func.sdc
+HANDOFF_SHIFT_SDC  ?= constraints/$(TOP)_shift.sdc
 
 HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) $(MACRO_LIB)
@@ -20,11 +21,12 @@ HANDOFF_FAST_LIBS  := $(foreach vt,$(VT_FLAVORS),$(foreach group,$(LIB_GROUPS),\
 # otherwise count the clock port's driving cell into every arc, and the top would read hold at the block
 # as better than it is. The copies keep their names, so that each mode's file finds the common one.
 # A speed grade's functional constraints take the name of the release's, which its views carry.
-$(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc) $(HANDOFF_FUNC_SDC)
+$(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	@for file in constraints/$(TOP)_*.sdc; do \
 	  grep -v '^[[:space:]]*set_driving_cell' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
 	@grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_FUNC_SDC) > $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc
+	@grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_SHIFT_SDC) > $(HANDOFF_SDC_DIR)/$(TOP)_shift.sdc
 	@if grep -q set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc; then echo "set_driving_cell left in the view constraints"; exit 1; fi
 	@touch $@
 
@@ -62,7 +64,7 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	  SDC_FILE=$(HANDOFF_FUNC_SDC) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR) flow/handoff_sdc.tcl)
 	$(call timed,$(HANDOFF_WORK)/sdc_shift,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
-	  SDC_FILE=constraints/$(TOP)_shift.sdc HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
+	  SDC_FILE=$(HANDOFF_SHIFT_SDC) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_shift.sdc $(PNR) flow/handoff_sdc.tcl)
 	$(call timed,$(HANDOFF_WORK)/pins,$(PNR_PY) flow/handoff_pins.py $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_pins.csv)
 	@$(PYTHON) tests/checks/scan_shift.py table --netlist $(HANDOFF_DIR)/$(TOP).v \
