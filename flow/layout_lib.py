@@ -64,7 +64,7 @@ def settings():
     for key in list(values):
         if key in os.environ:
             values[key] = os.environ[key]
-    for key in ("DESIGN_NAME", "RESULTS_DIR", "LIB_FILES"):
+    for key in ("DESIGN_NAME", "RESULTS_DIR", "LIB_FILES", "MACRO_COLUMNS", "MACRO_INNER_GAP"):
         if key in os.environ:
             values[key] = os.environ[key]
     return values

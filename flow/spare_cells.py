@@ -111,6 +111,12 @@ def on_rows(x, y):
 # from it to the core's edges.
 columns = (core.xMax() - core.xMin()) // pitch_x
 x0 = core.xMin() + ((core.xMax() - core.xMin()) - (columns - 1) * pitch_x) // 2
+column_x = [x0 + column * pitch_x for column in range(columns)]
+# A layout with narrow bands between macro columns names its grid columns instead, so that each band has
+# one.
+if os.environ.get("SPARE_COLUMNS_X", "").strip():
+    column_x = [lib.dbu(design, float(value)) for value in os.environ["SPARE_COLUMNS_X"].split()]
+    columns = len(column_x)
 anchor = lib.dbu(design, float(config["SPARE_ROW_Y"]))
 y0 = anchor - (anchor - core.yMin()) // pitch_y * pitch_y
 rows = (core.yMax() - y0) // pitch_y + 1
@@ -121,7 +127,7 @@ table = []
 skipped = 0
 for column in range(columns):
     for row in range(rows):
-        x = x0 + column * pitch_x
+        x = column_x[column]
         y = y0 + row * pitch_y
         if not on_rows(x, y):
             skipped += 1

@@ -108,7 +108,7 @@ class Grid:
     """Regular grid in database units as the inserter lays it out: columns centred on the core, one row
     through SPARE_ROW_Y and the others repeating from it to the core's edges."""
 
-    def __init__(self, design, pitch_um):
+    def __init__(self, design, pitch_um, columns_um=None):
         self.units = int(design.units)
         x1, y1, x2, y2, height = files.core_box(design)
         self.core = [self.dbu(value) for value in (x1, y1, x2, y2)]
@@ -119,6 +119,10 @@ class Grid:
         width = self.core[2] - self.core[0]
         self.columns = width // self.pitch_x
         self.x0 = self.core[0] + (width - (self.columns - 1) * self.pitch_x) // 2
+        self.column_x = [self.x0 + column * self.pitch_x for column in range(self.columns)]
+        if columns_um:
+            self.column_x = [self.dbu(value) for value in columns_um]
+            self.columns = len(self.column_x)
         self.y0 = anchor - (anchor - self.core[1]) // self.pitch_y * self.pitch_y
         self.rows = (self.core[3] - self.y0) // self.pitch_y + 1
         self.segments = {}
@@ -130,7 +134,7 @@ class Grid:
         return int(round(microns * self.units))
 
     def point(self, column, row):
-        return self.x0 + column * self.pitch_x, self.y0 + row * self.pitch_y
+        return self.column_x[column], self.y0 + row * self.pitch_y
 
 
 def keep_outs(design, macros, halo):
@@ -239,7 +243,7 @@ def main():
     taken = {name for name in used if name in by_name}
 
     # GRID
-    grid = Grid(design, pitch_um)
+    grid = Grid(design, pitch_um, [float(value) for value in settings.get("SPARE_COLUMNS_X", "").split()])
     reach = grid.dbu(reach_um)
     blocked = keep_outs(design, macros, float(settings.get("MACRO_HALO", "0")))
     report.check(max(pitch_um[:2]) <= PITCH_LIMIT_UM, "grid: pitch %.2f x %.2f um, at most %.0f"
