@@ -34,6 +34,20 @@ set classes {
   {"scan outputs" {all} {ports scan_out*}}
 }
 
+# The deep-buffer derivative reads the paths that its floorplan stretches.
+if {[info exists ::env(CLASS_SET)] && $::env(CLASS_SET) eq "deep"} {
+  set classes {
+    {"decomposition loop broadcast" {cells u_decompose.digit_q* u_decompose.keep_q*} {cells u_decompose.acc_*}}
+    {"K read to the decomposition" {pins u_sram_k.u_macro/rd_out*} {all}}
+    {"X read to the output stage" {pins u_sram_x.u_macro/rd_out* u_sram_x.read_data_q*/QN} {cells u_output.*}}
+    {"D writes" {all} {pins u_sram_d.u_macro/wd_in* u_sram_d.u_macro/addr_in* u_sram_d.u_macro/we_in}}
+    {"E writes" {all} {pins u_sram_e.u_macro/wd_in* u_sram_e.u_macro/addr_in* u_sram_e.u_macro/we_in}}
+    {"range-error selection" {cells u_input.flags_q*} {all}}
+    {"output stage" {all} {cells u_output.*}}
+    {"east outputs" {all} {ports out_data* out_digits* out_valid}}
+  }
+}
+
 proc class_points {spec side} {
   set kind [lindex $spec 0]
   set patterns [lrange $spec 1 end]
@@ -42,6 +56,9 @@ proc class_points {spec side} {
   }
   if {$kind eq "ports"} {
     return [list $side [get_ports $patterns]]
+  }
+  if {$kind eq "pins"} {
+    return [list $side [get_pins $patterns]]
   }
   return [list $side [get_cells $patterns]]
 }

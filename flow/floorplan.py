@@ -75,15 +75,18 @@ if not config.get("MACRO_COLUMNS", "").strip():
             facings[name] = "east"
 else:
     # Three or more columns: the first at the west offset, the last at the east offset, and each inner
-    # one MACRO_INNER_GAP west of its eastern neighbour (0 abuts them back to back). A column facing west
-    # keeps the master's orientation. A column placed south has its lowest halo on the core's edge.
+    # one MACRO_INNER_GAP west of its eastern neighbour. A column facing west keeps the master's
+    # orientation. A column placed south has its lowest halo on the core's edge. The macro's width is no
+    # whole number of sites, so a column abutting its neighbour (a gap of 0) stands off the site grid.
     columns = lib.macro_columns(config)
     inner_gap = float(config.get("MACRO_INNER_GAP", "0"))
     xs = [None] * len(columns)
     xs[0] = west_x
     xs[-1] = east_x
     for index in range(len(columns) - 2, 0, -1):
-        xs[index] = snap(xs[index + 1] - inner_gap - macro_width, 2 * site_width, core[0])
+        xs[index] = xs[index + 1] - macro_width
+        if inner_gap > 0:
+            xs[index] = snap(xs[index] - inner_gap, 2 * site_width, core[0])
     for column, (names, facing, align) in zip(xs, columns):
         height = len(names) * macro_height + (len(names) - 1) * gap
         if align == "south":
