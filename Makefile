@@ -11,7 +11,8 @@ SIGNOFF_RECORD ?=
   eco-drc-windows-selftest eco-picture grade-views grade-signoff-function grade-signoff-early grade-signoff-run \
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
   lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture \
-  compact-power-groups access-views access-mutants access-signoff-function access-signoff-run access-picture access-power-groups
+  compact-power-groups access-views access-mutants access-signoff-function access-signoff-run access-picture access-power-groups \
+  deep-views deep-mutants deep-signoff-function deep-signoff-early deep-signoff-run deep-power-groups deep-picture
 
 all: layout
 
@@ -110,6 +111,7 @@ lp-views:
 -include tools/lp.mk
 -include tools/compact.mk
 -include tools/access.mk
+-include tools/deep.mk
 -include analysis/mtbf/mtbf.mk
 -include analysis/power/power.mk
 
@@ -386,3 +388,48 @@ access-drc-windows-selftest:
 	  > $(BUILD)/$(TOP)_compact_eco/checks/drc_windows_no_draw.log 2>&1; then echo "FAIL: a folder with no window passed"; exit 1; fi
 	@grep 'no window GDS' $(BUILD)/$(TOP)_compact_eco/checks/drc_windows_no_draw.log
 	@echo "pass: a folder with no window fails"
+
+# HAND-OFF VIEWS OF RELEASE 1.6
+# Release 1.6 is a derivative for a new site, so its LEF and pin table are its own.
+DP_VIEWS := $(CP_VIEWS)
+
+deep-views:
+	@for view in $(DP_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_deep/handoff/$$view ]; then echo "deep-views: no $(BUILD)/$(TOP)_deep/handoff/$$view, run make deep-handoff"; exit 1; fi; \
+	done
+	@mkdir -p views/1.6
+	@for view in $(DP_VIEWS); do cp $(BUILD)/$(TOP)_deep/handoff/$$view views/1.6/$$view; done
+	@echo "deep-views: $(words $(DP_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_deep/handoff/work/source.txt) copied to views/1.6/"
+
+# HAND-MADE MUTANTS OF THE DEEP-BUFFER PATCH
+deep-mutants: deep-src
+	bash tests/faults/deep_mutants.sh
+
+# SIGN-OFF OF RELEASE 1.6
+DP_SIGNOFF_CONFIG := signoff/$(TOP)_deep.toml
+DP_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+deep-signoff-function: deep-src
+	signoff run $(DP_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/deep_function
+
+deep-signoff-early: deep-place
+	signoff run $(DP_SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)_deep/place/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/deep_early
+
+deep-signoff-run: deep-src
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(DP_SIGNOFF_CONFIG) $(DP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_deep \
+	  | tee $(BUILD)/signoff/$(TOP)_deep.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_deep.log | grep -q '^SIGNOFF PASS'
+
+# POWER OF RELEASE 1.6 BY MODULE AND REGISTER GROUP
+deep-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_RUN=$(BUILD)/signoff/$(TOP)_deep \
+	  POWER_NETLIST=$(BUILD)/$(TOP)_deep/final/final.v POWER_CONFIG=$(DP_SIGNOFF_CONFIG) \
+	  POWER_OUT=$(BUILD)/$(TOP)_deep/power/power_groups.rst POWER_LABEL="release 1.6"
+
+# PICTURE OF RELEASE 1.6
+deep-picture: doc/images/layout_deep.png
+doc/images/layout_deep.png: $(BUILD)/$(TOP)_deep/final/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@
