@@ -65,8 +65,8 @@
       "+test=ahb",
       "+test=reset",
       "+test=clear_all",
-      "+test=access_error",
-      "+test=access_reset"
+      "+test=access",
+      "+test=deep"
     ]
   },
   "spec": "doc/specification.rst",
