@@ -12,7 +12,8 @@ SIGNOFF_RECORD ?=
   grade-picture grade-drc-draws grade-drc-windows grade-drc-windows-selftest lp-views lp-signoff-function \
   lp-signoff-early lp-signoff-run lp-picture compact-views compact-signoff-early compact-signoff-run compact-picture \
   compact-power-groups access-views access-mutants access-signoff-function access-signoff-run access-picture access-power-groups \
-  deep-views deep-mutants deep-signoff-function deep-signoff-early deep-signoff-run deep-power-groups deep-picture
+  deep-views deep-mutants deep-signoff-function deep-signoff-early deep-signoff-run deep-power-groups deep-picture \
+  deep-ir-channels deep-ir-channels-selftest
 
 all: layout
 
@@ -433,3 +434,15 @@ deep-power-groups:
 deep-picture: doc/images/layout_deep.png
 doc/images/layout_deep.png: $(BUILD)/$(TOP)_deep/final/final.gds flow/layout_picture.py
 	$(PYTHON) flow/layout_picture.py --gds $< --out $@
+
+# STATIC DROP IN EACH MACRO'S PIN CHANNEL OF RELEASE 1.6
+# From the voltages that the sign-off's static analysis writes; it must fail where the run left none.
+deep-ir-channels:
+	@mkdir -p $(BUILD)/$(TOP)_deep/power
+	$(PYTHON) analysis/ir/channel_drop.py --def $(BUILD)/$(TOP)_deep/final/final.def --ir $(BUILD)/signoff/$(TOP)_deep/ir \
+	  --out $(BUILD)/$(TOP)_deep/power/channel_drop.csv
+
+deep-ir-channels-selftest:
+	@if $(PYTHON) analysis/ir/channel_drop.py --def $(BUILD)/$(TOP)_deep/final/final.def --ir $(BUILD)/$(TOP)_deep/power/none \
+	  --out $(BUILD)/$(TOP)_deep/power/channel_drop_none.csv; then echo "FAIL: a run with no voltages passed"; exit 1; fi
+	@echo "pass: a run with no voltages fails"

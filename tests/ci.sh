@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and exits non-zero if any failed. Five chains of steps run side
+# Runs every CI step, even after a failure, and exits non-zero if any failed. Six chains of steps run side
 # by side once the inputs that they share are made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,6 +14,7 @@ step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
 step access-src make access-src
+step deep-src make deep-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
@@ -94,11 +95,31 @@ access_chain() {
   step access-unit make access-unit
 }
 
+# RELEASE 1.6, DEEP-BUFFER DERIVATIVE
+# The function of the patch on its copy, its synthesis and its layout through placement with the early
+# sign-off. The hand-made mutants and the layout beyond placement run in make signoff.
+deep_chain() {
+  step deep-signoff-function make deep-signoff-function
+  step deep-xcheck make deep-xcheck
+  step deep-unit make deep-unit
+  step deep-synthesis make deep-synth SYNTH_SCRATCH=/tmp/kalix-synth-deep
+  step deep-place make deep-place
+  step deep-place-gate make deep-place-gate
+  step deep-layout-checks make deep-layout-checks
+  step deep-layout-check-selftest make deep-layout-check-selftest
+  step deep-scan-shift make deep-check-scan-placed
+  step deep-spares make deep-check-spares-placed
+  step deep-spares-selftest make deep-check-spares-selftest
+  step deep-equiv-placed make deep-equiv-placed
+  step deep-signoff-early make deep-signoff-early
+}
+
 chain release release_chain
 chain grade grade_chain
 chain lp lp_chain
 chain compact compact_chain
 chain access access_chain
+chain deep deep_chain
 join_chains
 
 finish ci

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333, release 1.3,
-# release 1.4 and the metal-only change of release 1.5 on 1.4 beside them, runs the sign-off command in full on
-# all six and the project's own sign-off scripts, and exits non-zero unless every step passed and all six
-# verdicts are SIGNOFF PASS.
+# release 1.4, the metal-only change of release 1.5 on 1.4 and the deep-buffer derivative 1.6 beside them,
+# runs the sign-off command in full on all seven and the project's own sign-off scripts, and exits non-zero
+# unless every step passed and all seven verdicts are SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
@@ -16,6 +16,7 @@ step eco-src make eco-src
 step grade-src make grade-src
 step lp-src make lp-src
 step access-src make access-src
+step deep-src make deep-src
 step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
@@ -143,8 +144,37 @@ access_chain() {
   step access-mutants make access-mutants
 }
 
+# RELEASE 1.6, DEEP-BUFFER DERIVATIVE
+# Synthesized and laid out afresh from the patched sources, in its own outline.
+deep_chain() {
+  step deep-synthesis make deep-synth SYNTH_SCRATCH=/tmp/kalix-synth-deep
+  step deep-xcheck make deep-xcheck
+  step deep-unit make deep-unit
+  step deep-layout make deep-layout
+  step deep-layout-check-selftest make deep-layout-check-selftest
+  step deep-congestion-map make deep-congestion-map
+  step deep-taps make deep-taps
+  step deep-picture make deep-picture
+  step deep-handoff make deep-handoff
+  step deep-equiv-synth make deep-equiv-synth
+  step deep-equiv-placed make deep-equiv-placed
+  step deep-equiv-final make deep-equiv-final
+  step deep-check-models make deep-check-models
+  step deep-signoff make deep-signoff-run
+  step deep-power-groups make deep-power-groups
+  step deep-ir-channels make deep-ir-channels
+  step deep-ir-channels-selftest make deep-ir-channels-selftest
+  step deep-classes make deep-classes
+  step deep-scan-shift make deep-check-scan
+  step deep-vt-share make deep-check-vt
+  step deep-spares make deep-check-spares
+  step deep-spares-selftest make deep-check-spares-selftest
+  step deep-mutants make deep-mutants
+}
+
 chain compact compact_chain
 chain access access_chain
+chain deep deep_chain
 join_chains
 
 finish signoff
