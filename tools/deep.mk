@@ -136,9 +136,9 @@ deep-congestion-map: $(DP_ROOT)/global_route/global.odb flow/congestion_map.py
 	  --out $(DP_ROOT)/pictures/congestion.png
 
 # PATHS THAT THE FLOORPLAN STRETCHES, PLACED AND ROUTED
-.PHONY: deep-classes
+.PHONY: deep-classes deep-classes-run
 deep-classes: $(DP_ROOT)/final/final.def flow/class_slack.tcl
-	$(MAKE) --no-print-directory deep-classes-run
+	$(MAKE) --no-print-directory deep-classes-run $(DP_LAYOUT_VARS)
 
 deep-classes-run:
 	$(call timed,$(DP_ROOT)/classes_placed,INPUT_DEF=$(DP_ROOT)/place/placed.def INPUT_SPEF= SDC_FILE=$(DP_SDC) \
