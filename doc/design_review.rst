@@ -298,3 +298,44 @@ Release 1.5 adds STATUS[4], the access error flag, to the layout of release 1.4 
      - the count's record (r21); the mutant in which the clear wins over the set
 
 The same reading found the plan sound on these points, which the specification now states: one address phase per edge, so that a read and an ERROR never start at the same edge, the two cycles of an ERROR response, in the first of which no read can be taken, no crossing, since the flag lives in the register block on ``clk_fab``, the spare flip-flop on the ungated ``clk_fab`` tree, so that the clock tree can stay frozen, and the outline, pins and LEF abstract of release 1.4.
+
+Release 1.6, deep buffer
+------------------------
+
+Release 1.6 grows the buffer from 64 to 256 slots and lays the block out again in an outline of its own, from RTL whose widths were written for 64 slots and a floorplan built for the outlines of releases 1.0 and 1.4. Rows S1 to S5 are the failing cases of that plan, against the sequencer's counts, the outline and the floorplan check, the wrappers' forwarding, the locked limits and the stall figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The sequencer's due count has 7 bits and was missing from the plan's list of widths. Number the pairs by their slot from 0. With the east side stalled from the first pair and the west side streaming, pairs 0 and 1 are in the output stage, the pair in slot 129 becomes due about 8,850 cycles into the stall, and the count wraps to 0. When the east side resumes, only pairs 2 to 127 start, pairs 128 to 255 stay in their slots, LEVEL stays at 128 and STATUS[3] never reads 1.
+     - high
+     - Two width rules, $clog2(SLOTS) bits for a slot index and $clog2(SLOTS + 1) bits for a count of pairs, with the due count a count of pairs. An assertion holds the due count at or below the level.
+     - the fill run, which releases the stall and requires all 256 pairs, LEVEL 0 and STATUS[3] = 1; the mutant with the due count on 7 bits
+   * - S2
+     - The outline counted the spare cells, which the floorplan check does not count, so the planned core of 41,300 um² reads 51.96%, outside 53% ± 0.5. The right core is about 164.0 × 247.0 um (915 rows). The planned columns (33.25 + 33 + 33.25 + 14 + 33.25 + 18.4 = 165.2 um) are wider than that, and a channel of 14 um leaves 11.84 um of rows between two halos, which the macro rule rejects.
+     - high
+     - The outline is sized from the check's own numerator, the scan netlist and the five macros. D turns to N with its pins facing west, to its writer and the recoder, and its back abuts the back of Y and E. The macro rule allows abutment. Should the middle band be too narrow, D is mirrored with a channel of at least 16.2 um.
+     - the floorplan check on the first floorplan; the density and congestion maps of the first placement
+   * - S3
+     - A read of slot s + 64 while the write of slot s is held cannot occur at the ports. The wrapper drains a held write in the first cycle without a read, and no reader reads another slot in the cycle after a collision, so a mutant that narrows only the held compare could survive every top-level run.
+     - medium
+     - The top-level runs collide a write and a read in the same cycle, with slots 64, 128 and 192 apart, on X, Y, D and E. A unit bench of ``mfe_sram_256x256`` tests the held compare with random 8-bit slots.
+     - the two mutants with a 6-bit compare, one caught by each bench
+   * - S4
+     - The locked limits hold no outline, so a later change to the patch could grow the die, and with it the LEF given to the MSM core, without a failing check.
+     - low
+     - The settings fix the derived die and core once the first scan netlist has set them, and the sign-off holds its rebuilt LEF to the one in ``views/1.6/``.
+     - the sign-off's rebuilt views
+   * - S5
+     - The stall that 64 slots absorb was converted at 1 ns a cycle. 64 × 68 cycles are 3.87 µs at 888.889 ps, not 4.4 µs, and 256 slots give 15.5 µs, not 17.4 µs.
+     - low
+     - The tolerance is stated in cycles, (256 − LEVEL) × 68, which is 15.5 µs from empty.
+     - the fill run, which prints the time from the start of the stall until ``in_ready`` stays low
+
+The same reading found no fault in the power goal, the static IR drop, hold or the cell ceiling, so those budgets stand as planned and are measured in the runs. That the kit's Liberty views of the two macros differ only in area and address width was read from the kit's files.

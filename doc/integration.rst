@@ -283,3 +283,48 @@ The views of 1.5 are in ``views/1.5/``: the LEF abstract and the pin table, whic
 Firmware sees one new bit. STATUS[4] is set by every access that gets an ERROR response and cleared by the STATUS read that returns it, and a fabric reset clears it while a core reset does not (Kalix-MFE interface, section Release 1.5). A debugger's read of STATUS clears it too, so a debugger that polls STATUS hides errors from firmware. Everything else at the ports and in the registers is as in release 1.4.
 
 Scan needs nothing new from the core. The flag's flip-flop joins chain 8, which the scan chain table of 1.5 gives with 152 flip-flops and its ports and ends unchanged, and the other chains are those of 1.4. The power and static IR drop figures of 1.5 are in the README.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function with 256 slots, on five ``fakeram7_256x256`` macros, laid out afresh in a die of 165.78 × 248.67 um (41,224.5 um², 1.40 times release 1.0's) for a prover configuration that stalls the east stream for longer than 64 slots absorb (Kalix-MFE specification, section Release 1.6, deep-buffer derivative). It is a derivative for a new site. It does not drop into the site of any earlier release, and the core places it from its own LEF abstract.
+
+What changes for the core:
+
+- The outline is 165.78 um wide and 248.67 um tall, against 140.076 × 210.114 um for releases 1.0 to 1.3 and 125.28 × 187.92 um for 1.4 and 1.5.
+- The core has 913 rows, so the 256 slices are three or four rows tall. The west and east pins sit at the centres of the new slices, in bit order from north to south. Neighbouring west pins are at least 0.89 um apart in the pin table.
+- K and X lie against the west edge and block M1 to M4 there, so the ``in_data`` pins in front of them, ``in_valid`` and ``in_ready`` are on M6.
+- The AHB-Lite pins on the north edge and the clocks, resets and scan pins on the south edge stay in their order, centred on the new width.
+- The buffer holds 256 pairs. ``in_ready`` stays low for a k beat only when 256 pairs are held, so the loader can run for (256 − LEVEL) × 68 cycles of an east stall, 15.5 us from empty, before it is held.
+- LEVEL is [8:0] and reads 0 to 256. Firmware that masks LEVEL to 7 bits must take 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - release 1.4 and 1.5
+     - release 1.6
+   * - ``in_data[38:0]``, ``in_data[255:218]``
+     - west, M4 or M6
+     - west, M4
+   * - ``in_data[217:39]``, ``in_valid``, ``in_ready``
+     - west, M4 or M6
+     - west, M6
+   * - ``out_data``, ``out_valid``, ``out_ready``
+     - east, M4
+     - east, M4
+   * - ``out_digits``
+     - east, M6
+     - east, M6
+   * - AHB-Lite
+     - north, M5, centred on x = 62.64 um
+     - north, M5, centred on x = 82.89 um
+   * - clocks, resets, scan
+     - south, M5, centred on x = 62.64 um
+     - south, M5, centred on x = 82.89 um
+
+The pin table of 1.6 gives the layer and position of every pin. The views of 1.6 are in ``views/1.6/``: the LEF abstract, the pin table, the four timing models, the SDC of each mode and the scan chain table, all of which follow its own layout. ``make deep-handoff`` writes them, ``make deep-views`` copies them, and the sign-off of 1.6 holds its build to them. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_deep/`` and are not committed. The layout is new, so the core times and balances its tree to the models of 1.6.
+
+What stays is everything else at the ports and in the registers. The port names and directions, the behaviour in cycles with P = 68 and L = 80 for every pair, the port budgets counted from the mean clock arrival at the block's registers, the clocks of 1.125 GHz and 400 MHz, both resets with their least lengths, the register map with CTRL[1] and STATUS[4] and the firmware sequence for counts per batch are those of release 1.5. So is the power goal, at most 45.0 mW for one block on the sustained workload. The block's grid has the layers and pitches of release 1.0 over the larger die, with its supply pins as vertical M9 straps. The power and static IR drop figures of 1.6 are in the README.
+
+Scan needs nothing new from the core. The nine chains keep their ports and clocks, and the spare flip-flops of the layout are in no chain.

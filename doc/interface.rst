@@ -145,7 +145,7 @@ The beats of a pair are k, x and y, in that order, with no marker. The block cou
 
 ``in_ready`` is high in a cycle exactly when the core is out of reset and the next beat can be taken:
 
-- a k beat, when the enable (CTRL.enable as seen by the core) is 1 and fewer than 64 pairs are held (see the buffer level below);
+- a k beat, when the enable (CTRL.enable as seen by the core) is 1 and fewer than 64 pairs are held, 256 from release 1.6 (see the buffer level below);
 - an x beat, always;
 - a y beat, when at least P cycles have passed since the previous y transfer, that is, a y beat transferred at edge T_n needs T_n − T_(n−1) ≥ P. The first pair after a reset has no previous y.
 
@@ -171,11 +171,11 @@ Timing
      - 80
    * - slots
      -
-     - 64
+     - 64 (256 from release 1.6)
 
 The latency of a pair is counted in ``clk_core`` cycles from the edge that transfers its y beat to the edge that transfers its beat 0. With ``out_ready`` high and the previous pair's beat 3 already transferred by then, beat 0 is presented in the cycle that ends at edge T + L, so the latency is exactly L for every pair, however the west side times its beats. When the east side stalls, a pair's beat 0 is presented no earlier than that cycle, and as soon as the beats of the earlier pairs are out. With the west side always valid and the east side always ready, one pair is accepted every P cycles.
 
-The buffer level is the number of pairs whose k beat has been transferred and whose beat 3 has not. It is at most 64, since a k beat needs a free slot.
+The buffer level is the number of pairs whose k beat has been transferred and whose beat 3 has not. It is at most 64, and at most 256 from release 1.6, since a k beat needs a free slot.
 
 Registers
 ---------
@@ -200,7 +200,7 @@ The AHB-Lite slave on ``clk_fab`` answers every address in its select. Accesses 
    * - 0x08
      - LEVEL
      - read
-     - [6:0] buffer level; [31:7] 0
+     - [6:0] buffer level; [31:7] 0. From release 1.6, [8:0] buffer level; [31:9] 0
    * - 0x0C
      - PAIRS_IN
      - read
@@ -381,3 +381,17 @@ Release 1.5 is release 1.4 with STATUS[4], access error, made on the layout of 1
 - A fabric reset clears the flag, so an ERROR before the reset is not reported. A core reset does not touch it, while STATUS[0] follows the core reset as before.
 
 Nothing else changes at the ports or in the registers. The ports, the pins and their order, the register map with CTRL[1], the rest of STATUS and every behaviour stated above in cycles are those of release 1.4, with P = 68 and L = 80 for every pair, and every bound in ns stands as given for 1.125 GHz. In test, the flag's flip-flop joins chain 8, which grows from 151 to 152 flip-flops with its ports and ends unchanged. The other spare flip-flops of the layout are in no chain.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with 256 slots instead of 64, laid out again in a larger die with its own outline and pin positions (Kalix-MFE specification, section Release 1.6, deep-buffer derivative). It is meant for an MSM core whose bucket engine holds the east stream for longer than 64 slots can absorb, so that the loader's stream keeps going through the stall.
+
+For the MSM core, four things change:
+
+- A k beat needs fewer than 256 pairs held, so ``in_ready`` stays low for a k beat once 256 pairs are held, not 64.
+- LEVEL is [8:0] and reads 0 to 256, with [31:9] 0. STATUS[3] still reads 1 when the level is 0.
+- With the west side streaming one pair every P = 68 cycles, a stall of the east side that starts at a given level is absorbed for (256 − LEVEL) × 68 ``clk_core`` cycles before ``in_ready`` falls. From an empty buffer that is 17,408 cycles, 15.5 µs at 1.125 GHz, against 4,352 cycles (3.87 µs) in releases 1.0 to 1.5.
+- The outline, the LEF abstract and the pin positions are new, and ``views/1.6/`` holds the LEF and the pin table. Release 1.6 therefore needs a site of its own and does not drop into the site of any earlier release.
+
+Everything else stays. The ports, the pin rules (inputs west and outputs east in bit order from north to south, AHB-Lite north, clocks, resets and scan south), the register map with CTRL[1] and STATUS[4], and every behaviour stated above in cycles are those of release 1.5. P is 68 and L is 80 for every pair, pairs leave in the order in which they were accepted however long the stall, and every bound in ns stands as given for 1.125 GHz. In test, the memories keep their contents through a scan shift as in release 1.3, the block has nine chains, and the scan chain table of 1.6 gives their lengths. The layout's spare flip-flops are in no chain.

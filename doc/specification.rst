@@ -1474,3 +1474,238 @@ The targets of the ECO follow from the count. The figures of cells and nets stan
    * - hold
      - 6 ps of margin at FF on every new arc
      - section Hold
+
+Release 1.6, deep-buffer derivative
+-----------------------------------
+
+The bucket engine holds the east stream while it resolves bucket conflicts, and the block keeps taking pairs from the loader into free slots meanwhile. The 64 slots of releases 1.0 to 1.5 absorb such a stall for 64 pairs, which at 68 cycles a pair is 4,352 cycles or 3.87 µs at 888.889 ps. A prover configuration that schedules its conflicts over a batch of 256 points stalls for longer, and once the slots are full the loader's stream stops as well. Release 1.6 is a derivative for that configuration, with 256 slots.
+
+The function is that of release 1.5, which is release 1.3's RTL (the counter clear, the gated SRAM clocks and the gated wrapper registers) with STATUS[4]. Only the buffer depth changes. The five memories become ``fakeram7_256x256`` macros, and the block is laid out again at 888.889 ps (1.125 GHz) in a new outline sized by the rule of section Floorplan. Every other limit of this specification stands, and so do the power goal of release 1.3 (at most 45.0 mW on the sustained workload), the pin rules, the slices and full scan with nine chains. The LEF abstract and the pin table are new, so release 1.6 is a derivative for a new site and not a drop-in for any earlier release. Releases 1.0 to 1.5 stay as they are and still rebuild byte for byte.
+
+The sources are release 1.5's patched copy with ``eco/deep_buffer.patch`` on top, which ``make deep-src`` applies to a copy of its own in ``build/kalix_mfe_deep/src``. The configuration ``kalix_mfe_deep`` signs the release off from the build folder ``build/kalix_mfe_deep/``, and the hand-off views are in ``views/1.6/``. The layout figures, among them the utilization after placement, the slack and the power, are given in the README and the run records, not here.
+
+Function
+~~~~~~~~
+
+Every port behaves in every cycle as in release 1.5, with two exceptions. ``in_ready`` stays low for a k beat when 256 pairs are held instead of 64, and LEVEL is [8:0] instead of [6:0].
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - slots
+     - 64
+     - 256
+   * - pairs held when ``in_ready`` stays low for a k beat
+     - 64
+     - 256
+   * - LEVEL
+     - [6:0], 0 to 64
+     - [8:0], 0 to 256
+   * - pair interval P
+     - 68 cycles
+     - 68 cycles
+   * - latency L
+     - 80 cycles for every pair
+     - 80 cycles for every pair
+
+The engines, the cycle plan and the due-cycle queue are those of release 1.5, so P and L do not move. The slots decide only how many pairs can wait for the east side.
+
+Stall tolerance
+~~~~~~~~~~~~~~~
+
+With the west side streaming one pair every 68 cycles, each free slot covers 68 cycles of an east stall before ``in_ready`` stays low for a k beat. A stall that starts at a buffer level LEVEL is therefore absorbed for (256 − LEVEL) × 68 cycles. From an empty buffer that is 17,408 cycles, and 17,408 × 0.888889 ns = 15.47 µs, about 15.5 µs (design review, row S5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stall absorbed from empty
+     - releases 1.0 to 1.5, 64 slots
+     - release 1.6, 256 slots
+   * - cycles
+     - 64 × 68 = 4,352
+     - 256 × 68 = 17,408
+   * - at 888.889 ps
+     - 3.87 µs
+     - 15.47 µs
+
+Slot and count widths
+~~~~~~~~~~~~~~~~~~~~~
+
+Two rules give every width that depends on the depth, and they hold in every unit:
+
+- A slot index has $clog2(SLOTS) bits, 8 at 256 slots.
+- A count of pairs has $clog2(SLOTS + 1) bits, 9 at 256 slots, because it runs from 0 to SLOTS.
+
+Release 1.0's RTL writes these widths as 6-bit and 7-bit literals, which fit 64 slots alone. Its due count, the number of pairs whose due cycle has passed and whose output has not started, has 7 bits. That is enough for 64 slots, but with 256 slots it wraps after 128 due pairs in a long stall, and the pairs in slots 128 to 255 would then never be sent (design review, row S1). The patch derives every width from ``SLOTS`` in ``mfe_pkg``, the due count is a count of pairs, and an assertion in the sequencer holds the due count at or below the buffer level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - unit
+     - release 1.5
+     - release 1.6
+   * - fill and drain pointers
+     - sequencer
+     - 6 bits
+     - 8 bits
+   * - slot registers of the K and X reads, the two engines and the output start
+     - sequencer
+     - 6 bits
+     - 8 bits
+   * - slot registers
+     - input stage, output stage
+     - 6 bits
+     - 8 bits
+   * - macro address
+     - five SRAM wrappers
+     - 6 bits
+     - 8 bits
+   * - compares of a read against a write, in the same cycle and held
+     - five SRAM wrappers
+     - 6 bits
+     - 8 bits
+   * - range-error flags
+     - input stage
+     - 64 flip-flops
+     - 256 flip-flops, read through a 256-to-1 selection at the output stage's start
+   * - buffer level
+     - sequencer
+     - 7 bits
+     - 9 bits
+   * - level field of the snapshot to ``clk_fab``
+     - status synchronizer, register block
+     - 7 bits
+     - 9 bits
+   * - due count
+     - sequencer
+     - 7 bits
+     - 9 bits
+
+Memories
+~~~~~~~~
+
+Each memory is a ``fakeram7_256x256`` of the kit, 33.25 × 84.0 um (2,793.0 um²) with an 8-bit address, and the five take 13,965.0 um². Its pins lie on the same edge and on the same layer, M4, as those of the ``fakeram7_64x256``. The kit's Liberty views of the two macros differ only in area and address width, so the clock to output of 218 ps, the setup and hold of 50 ps and the clock-pin energy of 1.345 pJ an edge are unchanged (sections Memories and Release 1.3, power), and so are the power figures of release 1.3 that were derived from them. The sign-off counts 4 mW for each instance at full rate, as before.
+
+Each macro sits behind a new wrapper, ``mfe_sram_256x256``, with the clock gate, the holding register and the forwarding of release 1.3's wrapper. The offsets of reads and writes, the priority of reads and the single holding register of section Memories stay. The kit's Verilog model of this macro is an empty black box, so the patched copy carries a behavioural model of its own for simulation (``tb/fakeram7_256x256.sv``).
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan, 53% starting utilization with the die's height 1.5 times its width. The numerator is what the floorplan check counts, the standard-cell area of release 1.6's scan netlist plus the five macros. The spare cells are added after the floorplan and are not counted (design review, row S2).
+
+The grid is that of release 1.4 (section Outline of release 1.4). With R core rows the core is 0.27R um tall and 0.18R − 0.72 um wide, and the die is 2.16 um larger each way, 0.18R + 1.44 um by 0.27R + 2.16 um. The core width is a whole number of double sites (0.108 um) only where R is one more than a multiple of 3. With A the scan netlist's standard-cell area in um², the starting utilization is U = (A + 13,965.0) / (0.27R × (0.18R − 0.72)), and R is the legal row count that brings U nearest to 53%. One row moves U by about 0.12 point near 53%, so the nearest legal outline lies within about 0.17 point of 53%, inside the half point that the check allows. Half a point is about 200 um² of cells.
+
+The plan's estimate takes release 1.3's scan netlist (7,275 um²) and about 220 um² for the wider slot fields and the larger range flag store, about 21,460 um² with the macros. That needs a core of about 40,490 um², about 915 rows, which is a core of about 164.0 × 247.0 um in a die of about 166.1 × 249.2 um (about 41,400 um², 1.41 times release 1.0's 29,431.9 um²). The legal row counts on either side are 913 (53.21%) and 916 (52.86%), so the estimate would take 916 rows. The first scan netlist came out 97 um² larger than the estimate, which moves the nearest legal outline to 913 rows.
+
+The outline of release 1.6 comes from its first scan netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6, first scan netlist
+   * - scan netlist, cells
+     - 42,662 (10,416 flip-flops)
+   * - scan netlist, standard-cell area A
+     - 7,372.0 um²
+   * - five macros
+     - 13,965.0 um²
+   * - core rows R
+     - 913
+   * - core, width × height
+     - 163.62 × 246.51 um (1,515 double sites)
+   * - core area
+     - 40,334.0 um²
+   * - starting utilization U
+     - 52.90%
+   * - die, width × height
+     - 165.78 × 248.67 um
+   * - die area, against release 1.0's 29,431.9 um²
+     - 41,224.5 um², 1.40 times
+
+The settings fix die and core as coordinates (``DIE_AREA``, ``CORE_AREA``), as for releases 1.0 and 1.4. The floorplan check of 1.6 holds the scan netlist with the macros to 53% within 0.5 point of that core and the outline to an aspect of 1.5. The locked limits hold no die area. The sign-off's rebuilt LEF is compared with the one in ``views/1.6/``, so a later change that grows the die fails there (design review, row S4).
+
+Columns
+~~~~~~~
+
+Three 84 um macros (252 um) do not fit in one column of a core about 247 um tall. A rotation by 90 degrees would turn the M4 pins across the direction of their layer, so the macros keep the orientations N and MY and stand in three columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros, north to south
+     - orientation
+     - pins face
+     - place
+   * - west
+     - ``u_sram_k``, ``u_sram_x``
+     - MY
+     - east
+     - flush with the core's west edge
+   * - inner
+     - ``u_sram_d``
+     - N
+     - west, to the middle band
+     - centred on the core's height, below the rows of slices 0 to 67
+   * - outer
+     - ``u_sram_y``, ``u_sram_e``
+     - MY
+     - east, to the east band
+     - on the core's south edge, its back against D's back
+
+- The west column is that of release 1.4. The input stream registers of the slices behind K and X sit east of the column, with their pins on M6 and their port buffers fixed in their slices (section Inputs behind K and X of release 1.4).
+- D faces west, to the decomposition strip that writes it and to the recoder that reads it. The recoder sits in the middle band beside D's pins, and only the 68-bit digit field and its flags go on to the east band.
+- Y and E face the east band, which holds the output stage and the east stream register. D's back abuts the back of this column, so no short rows lie between the two.
+- D, Y and E lie below the northern rows, those of slices 0 to 67 with the ``out_digits`` pins, so these rows are free across both columns. The digit field runs east through them without crossing a macro. D is centred on the core's height, beside the middle of the strips that write it, and Y and E stand on the south edge. A macro's width is no whole number of sites, so D stands off the site grid to abut Y and E exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - width, um
+   * - K and X column
+     - 33.25
+   * - middle band, with the two strips, the pin channel and halos of K and X, the input stream registers behind K and X, and the recoder
+     - the core width less 118.15, about 46
+   * - D column
+     - 33.25
+   * - Y and E column
+     - 33.25
+   * - east band, with the output stage and the east stream register
+     - 18.4
+   * - core
+     - about 164
+
+The macro rule of section Floorplan is extended to abutment. A macro lies flush with the core edge, abuts another macro, or keeps at least 14 um of rows beside it, counted outside its halo. The floorplan check of 1.6 reads the rule so, and it must be seen to fail on a gap of 12 um.
+
+If the middle band turns out too narrow, D is mirrored instead, with its pins facing east and a channel of at least 16.2 um between D and the Y and E column, taken out of the middle and east bands. The channel then keeps 14.04 um of rows outside the two halos (design review, row S2). The first placement kept the abutting arrangement, with a middle band of 43.3 um of rows between the halos of K and X and of D (run record r24).
+
+Slices and spares
+~~~~~~~~~~~~~~~~~
+
+The slice formula of section Floorplan is kept over the new row count. R/256 is about 3.6, so each slice has three or four rows, and neighbouring pin centres are at least three rows (0.81 um) apart.
+
+The spare cells follow release 1.4 over the new die, with clusters on a grid, every standard-cell site within 21 um of each type and between 0.75% and 1.5% of the cell area. A regular pitch puts no column of the grid into the middle and east bands at every offset, so the settings name the ten columns (``SPARE_COLUMNS_X``), at least one in each band between macro columns, and the rows repeat every 18.95 um from y = 124.2 um. These figures were chosen on the first floorplan for the farthest site and the share, and the spare check measures both on every layout. Release 1.5 used the only ``clk_fab`` spare flip-flop of 1.4, so the two spare flip-flops nearest the middle of the register block are clocked from ``clk_fab`` (``SPARE_FAB_FLOPS``).
+
+Timing, clocks, grid and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits stand, and the sign-off measures every one on the layout of 1.6. The new outline and columns change the following.
+
+- The digit broadcast of the decomposition loop runs over about 250 um of slices instead of 208 um.
+- The read data of X cross about 120 um from the west column to the output stage.
+- The writes of D and E come from the strips in the middle band, to D's pins facing west and to E's pins facing east.
+- The SRAM clock step places the five gated macro clocks on the new columns, and it must take a macro whose pins face west (D), with its gate and buffer on that side.
+- The power grid of section Floorplan is laid out over the larger die.
+- Hold buffers are counted by endpoint group (macro inputs, scan hops, port paths, register to register) against release 1.3's 1,862.
+- The static IR drop is reported in each macro's pin channel.
+
+Verification
+~~~~~~~~~~~~
+
+The bench of release 1.5 runs on the patched copy with a fill run added. The fill run stalls the east side until ``in_ready`` stays low, requires exactly 256 pairs held (``slots_held``, a goal of the sign-off) and prints the time from the stall to that point. It then releases the stall and requires all 256 pairs in order, LEVEL 0 and STATUS[3] = 1 (design review, rows S1 and S5). The width rules are covered by runs long enough to wrap the pointers, by collisions of slots 64, 128 and 192 apart, by a unit bench of ``mfe_sram_256x256`` and by hand-made mutants of the widths and of the full condition (row S3).

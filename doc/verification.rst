@@ -212,3 +212,53 @@ Known weaknesses of release 1.5:
 - The mutant runner builds the top bench with the sign-off's simulator options but not its probe files, so it is not the sign-off's exact build.
 - The unit bench drives ``core_in_reset`` at random in every cycle, which the synchronizer's output never does.
 - After the change no ``clk_fab`` spare flip-flop is left, and the sites at the north-west corner lie up to 24.6 um from an unused XOR2 (r22).
+
+Release 1.6
+-----------
+
+Release 1.6 changes the bench with the RTL, in the same patch (``deep/deep_buffer.patch``). The bench's model holds 256 slots, the random runs fill all of them, and every LEVEL read requires bits 31 to 9 to be 0. The sign-off allows at most 12 runs, so 1.6's list joins ``+test=access_error`` and ``+test=access_reset`` into ``+test=access``, with both resets between the two parts, and adds ``+test=deep``:
+
+- The fill: the east side is stalled until ``in_ready`` stays low for three intervals. The run prints ``FIGURE slots_held 256`` (the sign-off's goal holds it at exactly 256) and ``FIGURE fill_time_ns 15418.532``, the time from the start of the stall to the last edge that took a beat, the 256th y beat. That is 255 intervals of 68 cycles after the first k beat (15,413 ns) and a few cycles more, inside the 15.5 us that the specification gives from empty. LEVEL is read over AHB-Lite at 0, 256, 255, 64 and 0 while one slot is freed, the buffer drains to a quarter and then empties, and every pair of the fill must leave in order.
+- Range flags: 28 groups of four slots 64 apart each hold one out-of-range pair beside three clean ones, with the flagged pair in the lowest slot of 6 groups, the second of 6, the third of 8 and the highest of 8.
+- Collisions: a write and a read of one memory in the same cycle, slots 64, 128 and 192 apart, on X, Y, D and E. Each trial runs at the planned edge and one and two cycles early and late, since the two edges from the east release to the output reads are the output stage's own timing and not a stated figure.
+- Traffic with random east stalls until 609 pairs have passed after one core reset, so both pointers wrap twice, with every beat 0 required to leave at its due cycle or at the first edge at which the east side is ready.
+
+A checker bound into the wrapper in a scratch build, not kept, saw exactly one same-cycle write and read at each of the 12 pairs of memory and distance in ``+test=deep``, and one more on Y. The twelve runs take 5.6 s together in Verilator. The workload run still gives an interval of 68 cycles, a latency of 80 for every pair and a digit width of 8.
+
+The SRAM wrapper has a unit bench (``tests/unit/deep``, ``make deep-unit``). It drives random 8-bit slots, held writes and collisions against a plain memory model, with reads beside a write 64, 128 and 192 slots away (144, 170 and 134 times) and beside a held write (169, 141 and 148 times), and passes 43,184 checks. A read behind a held write cannot be made at the ports, since the wrapper drains a held write in the first cycle without a read, so the held compare is the unit bench's alone (design review, row S3).
+
+``make deep-mutants`` applies eight hand-made mutants of the patch to copies of the patched sources and requires each to fail a top-bench run or the unit bench, while the unmutated copy passes all of them. It refuses a mutant that does not apply or that touches the bench, and was seen to fail on a surviving change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - same-cycle compare on 6 bits
+     - deep (wrong beat data in every collision trial), unit bench
+   * - held-write compare on 6 bits
+     - unit bench
+   * - range flags indexed by 6 bits
+     - deep, random (both seeds)
+   * - LEVEL read as [6:0]
+     - deep, random (both seeds)
+   * - due count on 7 bits
+     - deep (``out_valid`` low at pair 128's due cycle), random (both seeds)
+   * - ``in_ready`` low at 255 pairs
+     - deep (``slots_held 255``), random (both seeds)
+   * - ``in_ready`` low at 64 pairs
+     - deep, random (both seeds)
+   * - fill pointer wrapping at 64
+     - deep, random (both seeds), spacing
+
+The sign-off's own mutants on the patched RTL: 27 of 30 over all modules and 19 of 20 in control logic (``build/signoff/deep_function``). Two survivors are those of release 1.3 (``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset). The third is new to the draw: the enable of the range-flag write in ``mfe_input`` stuck at 1, so that the flag of the slot in ``check_slot_q`` is written in every cycle. Between the beats of a pair that slot is the pair's own and the value written is the pair's flag so far. After the y beat the slot follows the fill pointer, which points at a free slot or, with 256 pairs held, at the oldest pair, whose flag the output stage has already fetched. Either way the next k beat writes that slot's flag before any output reads it. No run tells the mutant apart, and we found no port sequence that would. This is reasoning, not a proof. A run that made the last pair of the fill out of range, which puts the mutant's write on the oldest pair's slot, passed with and without it and was not kept.
+
+The four-state reset check runs on the patched copy (``make deep-xcheck``). The synthesized, placed and final netlists are proved equal to the patched RTL (``make deep-equiv-synth``, ``deep-equiv-placed``, ``deep-equiv-final``). The floorplan check reads three macro columns and the abutment of D with Y and E, and its self-test fails it on D 12 um west of Y and E (9.84 um of rows between the halos). The spare check takes the named grid columns and two ``clk_fab`` spare flip-flops, and its self-test fails it on one of the two moved to ``clk_core``.
+
+Known weaknesses of release 1.6:
+
+- The collision trials rest on the output stage's two edges from the east release to its reads. If that pipeline changes, the trials at one and two cycles off may still meet, but the slot distance of the meeting is no longer certain.
+- The bench assumes that slots are taken in turn from slot 0 after each core reset, which the specification implies and does not state.
+- On the LEVEL mutant the reads during the random runs reach the bench's stop at 400 errors first, so the directed reads at 255 and 256 were not seen failing on it.
+- The held-write compare is checked by the unit bench alone, as row S3 of the design review expects.
+- The weaknesses of release 1.5 stand, the debugger's read and the fabric reset at the end of the second ERROR cycle among them.
