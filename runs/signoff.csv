@@ -104,6 +104,30 @@ kalix_mfe_compact-eco,setup_slack_ns,0.045674
 kalix_mfe_compact-eco,synth_cells,41613
 kalix_mfe_compact-eco,timed_endpoints,42788
 kalix_mfe_compact-eco,wire_length_um,533365
+kalix_mfe_deep,bench_cycles_per_pair,68
+kalix_mfe_deep,bench_digit_width,8
+kalix_mfe_deep,bench_fill_time_ns,15418.5
+kalix_mfe_deep,bench_latency_max_cycles,80
+kalix_mfe_deep,bench_latency_min_cycles,80
+kalix_mfe_deep,bench_slots_held,256
+kalix_mfe_deep,cell_area_um2,8172.45
+kalix_mfe_deep,core_area_um2,40334
+kalix_mfe_deep,die_area_um2,41224.5
+kalix_mfe_deep,digit_width,8
+kalix_mfe_deep,excepted_endpoints,828
+kalix_mfe_deep,exceptions,7
+kalix_mfe_deep,hold_slack_ns,0.009225
+kalix_mfe_deep,latency_over_640_per_w,0
+kalix_mfe_deep,latency_spread_cycles,0
+kalix_mfe_deep,max_delays_ns,10.8889
+kalix_mfe_deep,pair_interval_over_640_per_w,-12
+kalix_mfe_deep,period_ns,0.888889
+kalix_mfe_deep,power_mw,39.5065
+kalix_mfe_deep,setup_slack_ns,0.075591
+kalix_mfe_deep,slots_held,256
+kalix_mfe_deep,synth_cells,42649
+kalix_mfe_deep,timed_endpoints,43742
+kalix_mfe_deep,wire_length_um,578916
 kalix_mfe_lp,bench_cycles_per_pair,68
 kalix_mfe_lp,bench_digit_width,8
 kalix_mfe_lp,bench_latency_max_cycles,80
