@@ -5,6 +5,10 @@ RTL_FILES := $(shell cat rtl/files.f 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_RECORD ?=
+# Whole sign-off runs wait for one of SIGNOFF_SLOTS slots, so that make signoff's chains do not run out of
+# memory together.
+SIGNOFF_SLOTS  ?= 2
+SIGNOFF_SLOT   := SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) SIGNOFF_SLOT_DIR=$(BUILD)/signoff/slots bash tests/signoff_slot.sh
 
 .PHONY: all ci signoff signoff-run model-check unit eco-unit lp-unit lp-unit-faults lp-power-groups xcheck signoff-function signoff-early views eco-signoff-function \
   eco-signoff-run eco-views eco-drc-draws eco-drc-windows \
@@ -125,7 +129,7 @@ signoff-function:
 # writes the run's figures to runs/signoff.csv.
 signoff-run:
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
+	$(SIGNOFF_SLOT) signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
 	tail -n 1 $(BUILD)/signoff/$(TOP).log | grep -q '^SIGNOFF PASS'
 
 # SIGN-OFF OF THE ECO 1.1
@@ -139,7 +143,7 @@ eco-signoff-function: eco-src
 
 eco-signoff-run: eco-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
+	$(SIGNOFF_SLOT) signoff run $(ECO_SIGNOFF_CONFIG) $(ECO_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_eco \
 	  | tee $(BUILD)/signoff/$(TOP)_eco.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_eco.log | grep -q '^SIGNOFF PASS'
 
@@ -202,7 +206,7 @@ grade-signoff-early: grade-place
 
 grade-signoff-run: grade-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_1333 \
+	$(SIGNOFF_SLOT) signoff run $(GRADE_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_1333 \
 	  | tee $(BUILD)/signoff/$(TOP)_1333.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_1333.log | grep -q '^SIGNOFF PASS'
 
@@ -269,7 +273,7 @@ lp-signoff-early: lp-place
 
 lp-signoff-run: lp-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_lp \
+	$(SIGNOFF_SLOT) signoff run $(LP_SIGNOFF_CONFIG) $(LP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_lp \
 	  | tee $(BUILD)/signoff/$(TOP)_lp.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_lp.log | grep -q '^SIGNOFF PASS'
 
@@ -294,7 +298,7 @@ compact-signoff-early: compact-place
 
 compact-signoff-run: lp-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(CP_SIGNOFF_CONFIG) $(CP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact \
+	$(SIGNOFF_SLOT) signoff run $(CP_SIGNOFF_CONFIG) $(CP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact \
 	  | tee $(BUILD)/signoff/$(TOP)_compact.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_compact.log | grep -q '^SIGNOFF PASS'
 
@@ -336,7 +340,7 @@ access-signoff-function: access-src
 
 access-signoff-run: access-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(AE_SIGNOFF_CONFIG) $(AE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact_eco \
+	$(SIGNOFF_SLOT) signoff run $(AE_SIGNOFF_CONFIG) $(AE_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_compact_eco \
 	  | tee $(BUILD)/signoff/$(TOP)_compact_eco.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_compact_eco.log | grep -q '^SIGNOFF PASS'
 
@@ -420,7 +424,7 @@ deep-signoff-early: deep-place
 
 deep-signoff-run: deep-src
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(DP_SIGNOFF_CONFIG) $(DP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_deep \
+	$(SIGNOFF_SLOT) signoff run $(DP_SIGNOFF_CONFIG) $(DP_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_deep \
 	  | tee $(BUILD)/signoff/$(TOP)_deep.log
 	tail -n 1 $(BUILD)/signoff/$(TOP)_deep.log | grep -q '^SIGNOFF PASS'
 

@@ -145,11 +145,13 @@ access_chain() {
 }
 
 # RELEASE 1.6, DEEP-BUFFER DERIVATIVE
-# Synthesized and laid out afresh from the patched sources, in its own outline.
+# Synthesized and laid out afresh from the patched sources, in its own outline. The hand-made mutants take
+# about half an hour, so they run first, while the sign-off runs of the other chains hold the slots.
 deep_chain() {
   step deep-synthesis make deep-synth SYNTH_SCRATCH=/tmp/kalix-synth-deep
   step deep-xcheck make deep-xcheck
   step deep-unit make deep-unit
+  step deep-mutants make deep-mutants
   step deep-layout make deep-layout
   step deep-layout-check-selftest make deep-layout-check-selftest
   step deep-congestion-map make deep-congestion-map
@@ -169,7 +171,6 @@ deep_chain() {
   step deep-vt-share make deep-check-vt
   step deep-spares make deep-check-spares
   step deep-spares-selftest make deep-check-spares-selftest
-  step deep-mutants make deep-mutants
 }
 
 chain compact compact_chain
