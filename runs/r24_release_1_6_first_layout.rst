@@ -37,7 +37,7 @@ Floorplan
 
 K and X stand flush with the core's west edge (MY), D in orientation N centred on the core's height with its pins facing west, and Y and E (MY) on the south edge facing the east band. D's back abuts the backs of Y and E. The first floorplan snapped D to the site grid, which left a gap of 14 nm, and the floorplan check failed on it (``D column has 0.00 um of rows on its east side``): the macro's width (33.25 um) is no whole number of sites. The floorplan now abuts an inner column exactly, and D stands at x = 79.826 um, off the site grid. The middle band keeps 43.32 um of rows between the halos of K and X and of D, so the alternative of review row S2 (D mirrored behind a channel) was not needed.
 
-A regular spare grid put no column into the middle band or the east band at any of the nine pitches tried (15.12 to 17.28 um in x, 16.2 to 18.36 in y): the farthest site from a spare was 24.4 to 92 um, or the share of the cell area rose above 1.5%. The grid now takes ten named columns, at least one in each band, with rows every 18.95 um from y = 124.2 um. The columns and the row pitch were set by a search on the floorplan for the farthest site and the cluster count, and the spare check measures both on the layout: 84 clusters and 924 cells, 1.41% of the cell area, every site within 20.14 um of each type (buffer, the farthest).
+A regular spare grid put no column into the middle band or the east band at any of the nine pitches tried (15.12 to 17.28 um in x, 16.2 to 18.36 in y): the farthest site from a spare was 24.4 to 92 um, or the share of the cell area rose above 1.5%. The grid now takes ten named columns, at least one in each band, with rows every 18.95 um from y = 124.2 um. The columns and the row pitch were set by a random search on this floorplan, in a scratch script that was not kept, for the least farthest site at no more than 84 clusters. The spare check measures both on the layout: 84 clusters and 924 cells, 1.41% of the cell area, every site within 20.14 um of each type (buffer, the farthest).
 
 Placement
 ---------

@@ -246,3 +246,23 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 50,547
      - 7,976
+   * - `r24 <r24_release_1_6_first_layout.rst>`_
+     - 4d77ac3
+     - release 1.6: outline of 913 rows, first placement and layout to GDS, flow timing
+     - +68.5
+     - 0
+     - +9.8
+     - 0
+     - 0 router violations
+     - 50,635
+     - 8,172
+   * - `r25 <r25_release_1_6_signoff.rst>`_
+     - 836dbb1
+     - release 1.6: sign-off of the development build (PASS, 1.6's record written)
+     - +75.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 50,636
+     - 8,172
