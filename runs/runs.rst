@@ -266,3 +266,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 50,636
      - 8,172
+   * - `r26 <r26_release_1_6.rst>`_
+     - dd45f90
+     - release 1.6: make signoff of all seven configurations in a clean checkout (PASS, 1.6's record compared), release run of 1.6, CI
+     - +75.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 50,636
+     - 8,172
