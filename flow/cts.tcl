@@ -249,6 +249,22 @@ proc worst_of {pins side scene} {
   get_property [lindex $paths 0] slack
 }
 
+# Where SRAM_HOLD_READ is set, the hold that counts also takes the paths that the macro launches into its
+# read register, so that an early tap does not move the hold misses from the inputs to the read data.
+proc worst_read_hold {macro scene} {
+  if {![info exists ::env(SRAM_HOLD_READ)] || !$::env(SRAM_HOLD_READ)} { return 1e9 }
+  set paths [find_timing_paths -through [get_pins $macro/rd_out*] -path_delay min -scene $scene]
+  if {![llength $paths]} { return 1e9 }
+  get_property [lindex $paths 0] slack
+}
+
+# Where SRAM_SETUP_FLOOR is set, a tap needs only that much setup slack, and the setup repair after the tree
+# makes the reserve instead (see below), so that a slow input path does not cost the macro its hold.
+proc sram_setup_floor {} {
+  if {[info exists ::env(SRAM_SETUP_FLOOR)]} { return $::env(SRAM_SETUP_FLOOR) }
+  return $::env(SRAM_SETUP_RESERVE)
+}
+
 proc hang_sram_clock {input inputs tree_nets} {
   if {[$input getNet] ne "NULL"} { $input disconnect }
   lassign [$input getAvgXY] found x y
@@ -269,8 +285,12 @@ proc hang_sram_clock {input inputs tree_nets} {
     estimate_parasitics -placement
     set setup [worst_of $inputs max func_ss]
     set hold [expr {min([worst_of $inputs min func_ff], [worst_of $inputs min func_ss])}]
+    set macro [get_full_name [get_cells -of_objects [lindex $inputs 0]]]
+    set hold [expr {min($hold, [worst_read_hold $macro func_ff], [worst_read_hold $macro func_ss])}]
     $input disconnect
-    if {$setup < $::env(SRAM_SETUP_RESERVE)} { continue }
+    puts $::sram_candidates [format "%s,%s,%.1f,%.1f,%.1f" [[$input getInst] getName] [$net getName] \
+      [ord::dbu_to_microns $distance] $hold $setup]
+    if {$setup < [sram_setup_floor]} { continue }
     set score [list [expr {min($hold, $::env(SRAM_HOLD_TARGET))}] $setup]
     if {$best eq "" || [lindex $score 0] > [lindex $best 0 0] ||
         ([lindex $score 0] == [lindex $best 0 0] && $setup > [lindex $best 0 1])} {
@@ -331,11 +351,14 @@ foreach pin $sram_pins gate $::sram_gates {
     lappend sram_buffers [list [$gate findITerm CLK] $checked [list $buffer $gate]]
   }
 }
+set ::sram_candidates [open $out/sram_clock_candidates.csv w]
+puts $::sram_candidates "cell,net,driver_distance_um,input_hold_ps,input_setup_ps"
 foreach item $sram_buffers { hang_sram_clock {*}[lrange $item 0 1] $tree_nets }
 foreach item $sram_buffers {
   puts [hang_sram_clock {*}[lrange $item 0 1] $tree_nets]
   foreach inst [lindex $item 2] { $inst setDoNotTouch 1 }
 }
+close $::sram_candidates
 stage_cell_count "after the clock tree"
 
 # SCAN CHAINS BY CLOCK LEAF
@@ -359,9 +382,56 @@ foreach scene {func_ss func_ff} {
 
 # TIMING REPAIR
 repair_design
+
+# SRAM SETUP RESERVE
+# With a setup floor for the taps, each macro's clock pin takes the reserve as setup uncertainty during
+# the setup repair, above its clock's own, which is read once, so that the repair times the macro's inputs
+# against the reserve. The pins lose it after the repair.
+set reserved {}
+if {[info exists ::env(SRAM_SETUP_FLOOR)]} {
+  foreach pin $sram_pins {
+    set macro [[$pin getInst] getName]
+    set clock_pin "$macro/[[$pin getMTerm] getName]"
+    set inputs [get_pins "$macro/wd_in* $macro/addr_in* $macro/we_in $macro/ce_in"]
+    set before [worst_of $inputs max func_ss]
+    set_mode func
+    set_clock_uncertainty -setup 0 [get_pins $clock_pin]
+    set own [expr {[worst_of $inputs max func_ss] - $before}]
+    set_clock_uncertainty -setup [expr {$own + $::env(SRAM_SETUP_RESERVE) - $::env(SETUP_SLACK_MARGIN)}] \
+      [get_pins $clock_pin]
+    lappend reserved $clock_pin
+    puts [format "SRAM setup reserve: %s inputs at %.1f ps before the repair" $macro $before]
+  }
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[llength $reserved]} {
+  set_mode func
+  unset_clock_uncertainty -setup [get_pins $reserved]
+  foreach pin $sram_pins {
+    set macro [[$pin getInst] getName]
+    set inputs [get_pins "$macro/wd_in* $macro/addr_in* $macro/we_in $macro/ce_in"]
+    set after [worst_of $inputs max func_ss]
+    puts [format "SRAM setup reserve: %s inputs at %.1f ps after the repair" $macro $after]
+    if {$after < $::env(SRAM_SETUP_RESERVE)} {
+      error "the setup repair left $macro's inputs under the reserve of $::env(SRAM_SETUP_RESERVE) ps"
+    }
+  }
+}
 stage_cell_count "after setup repair"
 scene_summary "after setup repair"
+
+# POWER RECOVERY
+# Cells on paths with slack are made smaller and SLVT cells go back to LVT ahead of both hold repairs, so
+# that these see the final cells. Only a layout whose settings give a recovery margin takes this step.
+if {[info exists ::env(POWER_RECOVERY_MARGIN)]} {
+  repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(POWER_RECOVERY_MARGIN)
+  stage_cell_count "after power recovery"
+  scene_summary "after power recovery"
+  foreach scene {func_ss func_ff} {
+    report_checks -scene $scene -path_delay max -group_path_count 20 -sort_by_slack -digits 1 \
+      > $out/setup_recovered_$scene.txt
+  }
+}
 set earlier [hold_buffer_names]
 set endpoints [hold_endpoint_table $out/hold_endpoints.csv $::env(HOLD_MARGIN_CTS)]
 unset_dont_use $::env(HOLD_BUFFER_CELLS)

@@ -46,10 +46,79 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set earlier [hold_buffer_names]
 set endpoints [hold_endpoint_table $out/hold_endpoints.csv $::env(HOLD_MARGIN_GLOBAL_ROUTE)]
+
+# HOLD MARGIN BY ENDPOINT GROUP
+# Where the settings give a group a margin above the stage's own, the capture clock pins of its endpoints
+# take the difference as hold uncertainty during the repair, and lose it after. A pin's uncertainty takes
+# the place of its clock's, so the clock's own is read once and added. The groups are those of hold_group,
+# with spaces as underscores and without commas, and a key may name the mode that it holds for alone.
+proc pad_hold_groups {margins base out} {
+  set largest $base
+  foreach {key ps} $margins { set largest [expr {max($largest, $ps)}] }
+  set channel [open $out/hold_padding.csv w]
+  puts $channel "mode,pin,group,padding_ps"
+  set padded {}
+  set clock_uncertainty {}
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach scene [list ${mode}_ff ${mode}_ss] {
+      foreach path [find_timing_paths -path_delay min -scene $scene -slack_max $largest \
+          -group_path_count 1000000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set key [string map {" " _ , ""} [hold_group $endpoint [get_full_name [get_property $path startpoint]]]]
+        if {[dict exists $margins $mode:$key]} { set key $mode:$key }
+        if {![dict exists $margins $key] || [string first / $endpoint] < 0} { continue }
+        set inst [[ord::get_db_block] findInst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]]
+        set clock_pin ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock_pin "[$inst getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+        if {$clock_pin eq "" || [dict exists $padded $mode $clock_pin]} { continue }
+        set padding [expr {[dict get $margins $key] - $base}]
+        set clock [get_name [get_property $path endpoint_clock]]
+        if {![dict exists $clock_uncertainty $mode $clock]} {
+          set_clock_uncertainty -hold 0 [get_pins $clock_pin]
+          set bare [get_property [lindex [find_timing_paths -path_delay min -scene $scene -to [get_pins $endpoint]] 0] slack]
+          dict set clock_uncertainty $mode $clock [expr {$bare - [get_property $path slack]}]
+          puts [format "hold padding, %s: %s has %.1f ps of hold uncertainty" $mode $clock \
+            [dict get $clock_uncertainty $mode $clock]]
+        }
+        set_clock_uncertainty -hold [expr {[dict get $clock_uncertainty $mode $clock] + $padding}] [get_pins $clock_pin]
+        dict set padded $mode $clock_pin 1
+        puts $channel [format "%s,%s,%s,%.1f" $mode $clock_pin $key $padding]
+      }
+    }
+  }
+  set_mode func
+  close $channel
+  foreach mode {func shift} {
+    if {![dict exists $padded $mode]} { dict set padded $mode {} }
+    puts "hold padding, $mode: [dict size [dict get $padded $mode]] clock pins"
+  }
+  return $padded
+}
+
+set padded {}
+if {[info exists ::env(HOLD_MARGIN_GROUPS)]} {
+  set group_margins {}
+  foreach item $::env(HOLD_MARGIN_GROUPS) {
+    lassign [split $item =] key ps
+    lappend group_margins $key $ps
+  }
+  set padded [pad_hold_groups $group_margins $::env(HOLD_MARGIN_GLOBAL_ROUTE) $out]
+}
 unset_dont_use $::env(HOLD_BUFFER_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GLOBAL_ROUTE) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -hold_missed_only
 set_dont_use $::env(HOLD_BUFFER_CELLS)
+dict for {mode pins} $padded {
+  if {![dict size $pins]} { continue }
+  set_mode $mode
+  unset_clock_uncertainty -hold [get_pins [dict keys $pins]]
+}
+set_mode func
 hold_summary "hold repair at $::env(HOLD_MARGIN_GLOBAL_ROUTE) ps on global routes" $endpoints \
   [hold_buffer_table $out/hold_buffers.csv $earlier]
 global_connect
