@@ -77,9 +77,10 @@ STAGE_SETTINGS_global_route := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LI
 STAGE_SETTINGS_route     := LIB_FILES FAST_LIB_FILES SET_RC_TCL DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS \
   ROUTE_THREADS
 STAGE_SETTINGS_route_repair := LIB_FILES FAST_LIB_FILES SET_RC_TCL DONT_USE_CELLS HOLD_MARGIN_ROUTE \
-  HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS FILL_CELLS ROUTE_THREADS
+  HOLD_BUFFER_PERCENT HOLD_BUFFER_CELLS DETAILED_ROUTE_END_ITERATION DETAILED_ROUTE_ARGS FILL_CELLS ROUTE_THREADS \
+  $(if $(ROUTE_REPAIR_DESIGN),ROUTE_REPAIR_DESIGN)
 STAGE_SETTINGS_final_timing := TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES FAST_LIB_FILES SET_RC_TCL RCX_RULES HOLD_FINAL_MARGIN \
-  NUM_CORES
+  NUM_CORES $(if $(FINAL_ELECTRICAL_CHECK),FINAL_ELECTRICAL_CHECK)
 STAGE_SETTINGS_gds       := TECH_LEF SC_LEF ADDITIONAL_LEFS KLAYOUT_TECH_FILE GDS_FILES GDS_ALLOW_EMPTY
 
 .PHONY: settings-refresh
@@ -285,3 +286,18 @@ hold-count: $(FINAL_DIR)/final.def analysis/hold/hold_count.py
 	  --gates $(GATE_LIST) --label "$(notdir $(LAYOUT_ROOT))" > $(LAYOUT_ROOT)/hold_count.txt || \
 	  { cat $(LAYOUT_ROOT)/hold_count.txt; exit 1; }
 	@cat $(LAYOUT_ROOT)/hold_count.txt
+
+# HOLD SLACK LOST FROM THE GLOBAL ROUTES TO THE ROUTED LAYOUT
+# Every hold endpoint under 80 ps on the repaired global routes and on the routed layout before its repair,
+# each timed as its stage timed it, and the loss by endpoint group.
+HOLD_LOSS_DIR := $(LAYOUT_ROOT)/hold_loss
+
+.PHONY: hold-loss
+hold-loss: $(GRT_DIR)/global.odb $(DRT_DIR)/routed.odb $(EXTRACT_DIR)/routed.spef flow/hold_slack.tcl analysis/hold/hold_loss.py
+	$(call timed,$(HOLD_LOSS_DIR)/global_route,INPUT_DB=$(GRT_DIR)/global.odb HOLD_ESTIMATE=global_routing \
+	  HOLD_LABEL=global_route $(PNR) flow/hold_slack.tcl)
+	$(call timed,$(HOLD_LOSS_DIR)/routed,INPUT_DB=$(DRT_DIR)/routed.odb INPUT_SPEF=$(EXTRACT_DIR)/routed.spef \
+	  HOLD_LABEL=routed $(PNR) flow/hold_slack.tcl)
+	$(PYTHON) analysis/hold/hold_loss.py --global $(HOLD_LOSS_DIR)/global_route/hold_slack_global_route.csv \
+	  --routed $(HOLD_LOSS_DIR)/routed/hold_slack_routed.csv --global-label "global routes after their repair" \
+	  --routed-label "routed before its repair" --window 40 --percentile 99 --out $(HOLD_LOSS_DIR)/hold_loss.rst
