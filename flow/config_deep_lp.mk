@@ -49,3 +49,10 @@ export HOLD_MARGIN_GROUPS   = SRAM_inputs=5 SRAM_wrapper_registers=11 input_port
 # The routed repair pads to 14 ps by the flow's own timing: the sign-off read single endpoints behind the unit
 # gates up to 7.9 ps worse than the flow on release 1.7's layouts, against 0.6 ps on 1.6's, and keeps 6 ps.
 export HOLD_MARGIN_ROUTE    = 14
+
+# SLEW AND LOAD AFTER ROUTING
+# The routed repair also repairs slew and load on the extracted wires, and the final timing fails on a pin
+# over its limit. A read register of K stands 119 um south of the buffer that drives it, at 356 ps of slew at
+# SS against the limit of 320 ps, which the repairs on the estimates had not seen.
+export ROUTE_REPAIR_DESIGN  = 1
+export FINAL_ELECTRICAL_CHECK = 1

@@ -252,7 +252,7 @@ proc worst_of {pins side scene} {
 # Where SRAM_HOLD_READ is set, the hold that counts also takes the paths that the macro launches into its
 # read register, so that an early tap does not move the hold misses from the inputs to the read data.
 proc worst_read_hold {macro scene} {
-  if {![info exists ::env(SRAM_HOLD_READ)] || !$::env(SRAM_HOLD_READ)} { return 1e9 }
+  if {![info exists ::env(SRAM_HOLD_READ)] || $::env(SRAM_HOLD_READ) ne "1"} { return 1e9 }
   set paths [find_timing_paths -through [get_pins $macro/rd_out*] -path_delay min -scene $scene]
   if {![llength $paths]} { return 1e9 }
   get_property [lindex $paths 0] slack
@@ -261,7 +261,7 @@ proc worst_read_hold {macro scene} {
 # Where SRAM_SETUP_FLOOR is set, a tap needs only that much setup slack, and the setup repair after the tree
 # makes the reserve instead (see below), so that a slow input path does not cost the macro its hold.
 proc sram_setup_floor {} {
-  if {[info exists ::env(SRAM_SETUP_FLOOR)]} { return $::env(SRAM_SETUP_FLOOR) }
+  if {[info exists ::env(SRAM_SETUP_FLOOR)] && $::env(SRAM_SETUP_FLOOR) ne ""} { return $::env(SRAM_SETUP_FLOOR) }
   return $::env(SRAM_SETUP_RESERVE)
 }
 
@@ -388,7 +388,7 @@ repair_design
 # the setup repair, above its clock's own, which is read once, so that the repair times the macro's inputs
 # against the reserve. The pins lose it after the repair.
 set reserved {}
-if {[info exists ::env(SRAM_SETUP_FLOOR)]} {
+if {[info exists ::env(SRAM_SETUP_FLOOR)] && $::env(SRAM_SETUP_FLOOR) ne ""} {
   foreach pin $sram_pins {
     set macro [[$pin getInst] getName]
     set clock_pin "$macro/[[$pin getMTerm] getName]"
@@ -423,7 +423,7 @@ scene_summary "after setup repair"
 # POWER RECOVERY
 # Cells on paths with slack are made smaller and SLVT cells go back to LVT ahead of both hold repairs, so
 # that these see the final cells. Only a layout whose settings give a recovery margin takes this step.
-if {[info exists ::env(POWER_RECOVERY_MARGIN)]} {
+if {[info exists ::env(POWER_RECOVERY_MARGIN)] && $::env(POWER_RECOVERY_MARGIN) ne ""} {
   repair_timing -recover_power $::env(POWER_RECOVERY_PERCENT) -setup_margin $::env(POWER_RECOVERY_MARGIN)
   stage_cell_count "after power recovery"
   scene_summary "after power recovery"

@@ -44,6 +44,29 @@ foreach scene {shift_ss shift_ff} {
 report_clock_skew -digits 1 > $final/skew.txt
 report_clock_skew -hold -digits 1 >> $final/skew.txt
 
+# SLEW AND LOAD
+# Where the settings ask for it, a pin over its slew or load limit in any scene fails the stage, as it
+# fails the sign-off.
+if {[info exists ::env(FINAL_ELECTRICAL_CHECK)] && $::env(FINAL_ELECTRICAL_CHECK) eq "1"} {
+  set over 0
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    foreach check {max_slew max_capacitance} {
+      report_check_types -$check -violators -scene $scene > $final/${check}_$scene.txt
+      set channel [open $final/${check}_$scene.txt]
+      set report [read $channel]
+      close $channel
+      set count [regexp -all {\(VIOLATED\)} $report]
+      puts "$check, $scene: $count pins over the limit"
+      if {$count} { puts $report }
+      incr over $count
+    }
+  }
+  if {$over} {
+    file delete $final/timing.txt
+    error "$over pins over their slew or load limit"
+  }
+}
+
 # HOLD MARGIN
 # The block keeps a hold margin at the fast corner after routing, for what timing at the MSM core's level
 # reads worse than the block alone.

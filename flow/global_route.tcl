@@ -101,7 +101,7 @@ proc pad_hold_groups {margins base out} {
 }
 
 set padded {}
-if {[info exists ::env(HOLD_MARGIN_GROUPS)]} {
+if {[info exists ::env(HOLD_MARGIN_GROUPS)] && $::env(HOLD_MARGIN_GROUPS) ne ""} {
   set group_margins {}
   foreach item $::env(HOLD_MARGIN_GROUPS) {
     lassign [split $item =] key ps

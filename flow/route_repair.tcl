@@ -29,11 +29,17 @@ set missed [expr {[llength [concat {*}[lmap scene {func_ff shift_ff func_ss shif
 
 # HOLD REPAIR ON THE ROUTED LAYOUT
 # Only the endpoints that routing left under the margin are padded. The cells in place are locked while
-# the new ones are legalized, and the wires of every net whose pins changed are routed again.
-if {$missed} {
+# the new ones are legalized, and the wires of every net whose pins changed are routed again. Where the
+# settings ask for it (ROUTE_REPAIR_DESIGN), slew and load are first repaired on the extracted wires.
+set design_repair [expr {[info exists ::env(ROUTE_REPAIR_DESIGN)] && $::env(ROUTE_REPAIR_DESIGN) eq "1"}]
+if {$missed || $design_repair} {
   set masters {}
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   global_route -start_incremental
+  if {$design_repair} {
+    repair_design
+    stage_cell_count "design repaired on the routed layout"
+  }
   unset_dont_use $::env(HOLD_BUFFER_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ROUTE) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -hold_missed_only -skip_cell_moves -skip_placing_again
