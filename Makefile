@@ -117,6 +117,8 @@ lp-views:
 -include tools/compact.mk
 -include tools/access.mk
 -include tools/deep.mk
+-include tools/deep_lp.mk
+-include tools/load_count.mk
 -include analysis/mtbf/mtbf.mk
 -include analysis/power/power.mk
 
@@ -450,3 +452,79 @@ deep-ir-channels-selftest:
 	@if $(PYTHON) analysis/ir/channel_drop.py --def $(BUILD)/$(TOP)_deep/final/final.def --ir $(BUILD)/$(TOP)_deep/power/none \
 	  --out $(BUILD)/$(TOP)_deep/power/channel_drop_none.csv; then echo "FAIL: a run with no voltages passed"; exit 1; fi
 	@echo "pass: a run with no voltages fails"
+
+# HAND-OFF VIEWS OF RELEASE 1.7
+# Release 1.7 is a drop-in for 1.6's site: its LEF and pin table must equal those of views/1.6/.
+DL_VIEWS := $(CP_VIEWS)
+DL_SAME_VIEWS := $(TOP).lef $(TOP)_pins.csv
+
+deep-lp-views:
+	@for view in $(DL_VIEWS); do \
+	  if [ ! -f $(BUILD)/$(TOP)_deep_lp/handoff/$$view ]; then echo "deep-lp-views: no $(BUILD)/$(TOP)_deep_lp/handoff/$$view, run make deep-lp-handoff"; exit 1; fi; \
+	done
+	@$(MAKE) --no-print-directory deep-lp-same-views DL_VIEW_DIR=$(BUILD)/$(TOP)_deep_lp/handoff
+	@mkdir -p views/1.7
+	@for view in $(DL_VIEWS); do cp $(BUILD)/$(TOP)_deep_lp/handoff/$$view views/1.7/$$view; done
+	@echo "deep-lp-views: $(words $(DL_VIEWS)) files from $$(cat $(BUILD)/$(TOP)_deep_lp/handoff/work/source.txt) copied to views/1.7/"
+
+# The LEF and the pin table of a folder of views against those of release 1.6, byte for byte.
+DL_VIEW_DIR ?= views/1.7
+deep-lp-same-views:
+	@status=0; for view in $(DL_SAME_VIEWS); do \
+	  if [ ! -f $(DL_VIEW_DIR)/$$view ] || [ ! -f views/1.6/$$view ]; then echo "FAIL: no $(DL_VIEW_DIR)/$$view or views/1.6/$$view"; status=1; \
+	  elif cmp -s $(DL_VIEW_DIR)/$$view views/1.6/$$view; then echo "pass: $(DL_VIEW_DIR)/$$view equals views/1.6/$$view"; \
+	  else echo "FAIL: $(DL_VIEW_DIR)/$$view differs from views/1.6/$$view"; status=1; fi; \
+	done; exit $$status
+
+deep-lp-same-views-selftest:
+	@mkdir -p $(BUILD)/$(TOP)_deep_lp/checks/same_views
+	@cp views/1.6/$(TOP).lef views/1.6/$(TOP)_pins.csv $(BUILD)/$(TOP)_deep_lp/checks/same_views/
+	@sed -i '0,/SIZE/s/SIZE \([0-9.]*\)/SIZE 1\1/' $(BUILD)/$(TOP)_deep_lp/checks/same_views/$(TOP).lef
+	@if $(MAKE) --no-print-directory deep-lp-same-views DL_VIEW_DIR=$(BUILD)/$(TOP)_deep_lp/checks/same_views \
+	  > $(BUILD)/$(TOP)_deep_lp/checks/same_views.log 2>&1; then echo "FAIL: a LEF of another size passed"; exit 1; fi
+	@grep 'FAIL: .*lef differs' $(BUILD)/$(TOP)_deep_lp/checks/same_views.log
+	@echo "pass: a LEF of another size fails"
+
+# SIGN-OFF OF RELEASE 1.7
+DL_SIGNOFF_CONFIG := signoff/$(TOP)_deep_lp.toml
+DL_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
+
+.PHONY: deep-lp-views deep-lp-same-views deep-lp-same-views-selftest deep-lp-signoff-function deep-lp-signoff-early \
+  deep-lp-signoff-run deep-lp-power-groups deep-lp-picture deep-lp-ir-channels
+
+deep-lp-signoff-function: deep-lp-src
+	signoff run $(DL_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/deep_lp_function
+
+deep-lp-signoff-early: deep-lp-place
+	signoff run $(DL_SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)_deep_lp/place/placed.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/deep_lp_early
+
+deep-lp-signoff-run: deep-lp-src
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF_SLOT) signoff run $(DL_SIGNOFF_CONFIG) $(DL_SIGNOFF_RECORD) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP)_deep_lp \
+	  | tee $(BUILD)/signoff/$(TOP)_deep_lp.log
+	tail -n 1 $(BUILD)/signoff/$(TOP)_deep_lp.log | grep -q '^SIGNOFF PASS'
+
+# POWER OF RELEASE 1.7 BY MODULE AND REGISTER GROUP
+DL_POWER_RUN ?= $(BUILD)/signoff/$(TOP)_deep_lp
+deep-lp-power-groups:
+	$(MAKE) --no-print-directory power-groups POWER_RUN=$(DL_POWER_RUN) \
+	  POWER_NETLIST=$(BUILD)/$(TOP)_deep_lp/final/final.v POWER_CONFIG=$(DL_SIGNOFF_CONFIG) \
+	  POWER_OUT=$(BUILD)/$(TOP)_deep_lp/power/power_groups.rst POWER_LABEL="release 1.7"
+
+# PICTURE OF RELEASE 1.7
+deep-lp-picture: doc/images/layout_deep_lp.png
+doc/images/layout_deep_lp.png: $(BUILD)/$(TOP)_deep_lp/final/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py --gds $< --out $@
+
+# STATIC DROP IN EACH MACRO'S PIN CHANNEL OF RELEASE 1.7
+deep-lp-ir-channels:
+	@mkdir -p $(BUILD)/$(TOP)_deep_lp/power
+	$(PYTHON) analysis/ir/channel_drop.py --def $(BUILD)/$(TOP)_deep_lp/final/final.def --ir $(DL_POWER_RUN)/ir \
+	  --out $(BUILD)/$(TOP)_deep_lp/power/channel_drop.csv
+
+# HAND-MADE MUTANTS OF THE REGISTER GATES
+.PHONY: deep-lp-mutants
+deep-lp-mutants: deep-lp-src
+	bash tests/faults/deep_lp_mutants.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, even after a failure, and exits non-zero if any failed. Six chains of steps run side
+# Runs every CI step, even after a failure, and exits non-zero if any failed. Seven chains of steps run side
 # by side once the inputs that they share are made.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -15,7 +15,9 @@ step grade-src make grade-src
 step lp-src make lp-src
 step access-src make access-src
 step deep-src make deep-src
-step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
+step deep-lp-src make deep-lp-src
+step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done" \
+  "$BUILD/kalix_mfe/synth/lib/fakeram7_256x256.lib"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
 # RELEASE 1.0: FUNCTION, SYNTHESIS AND LAYOUT THROUGH PLACEMENT
@@ -119,7 +121,24 @@ chain grade grade_chain
 chain lp lp_chain
 chain compact compact_chain
 chain access access_chain
+# RELEASE 1.7, POWER RECOVERY ON THE DEEP-BUFFER DERIVATIVE
+# The function of the gates on their copy, the synthesis, the layout through placement with the early
+# sign-off, and the equivalence of the placed netlist.
+deep_lp_chain() {
+  step deep-lp-signoff-function make deep-lp-signoff-function
+  step deep-lp-unit make deep-lp-unit
+  step deep-lp-synthesis make deep-lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-deep-lp
+  step deep-lp-place make deep-lp-place
+  step deep-lp-place-gate make deep-lp-place-gate
+  step deep-lp-layout-checks make deep-lp-layout-checks
+  step deep-lp-scan-shift make deep-lp-check-scan-placed
+  step deep-lp-spares make deep-lp-check-spares-placed
+  step deep-lp-equiv-placed make deep-lp-equiv-placed
+  step deep-lp-signoff-early make deep-lp-signoff-early
+}
+
 chain deep deep_chain
+chain deep_lp deep_lp_chain
 join_chains
 
 finish ci

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds the block from its sources to GDS, the ECO of release 1.1 on it, speed grade 1333, release 1.3,
-# release 1.4, the metal-only change of release 1.5 on 1.4 and the deep-buffer derivative 1.6 beside them,
-# runs the sign-off command in full on all seven and the project's own sign-off scripts, and exits non-zero
-# unless every step passed and all seven verdicts are SIGNOFF PASS.
+# release 1.4, the metal-only change of release 1.5 on 1.4, the deep-buffer derivative 1.6 and its power
+# recovery 1.7 beside them, runs the sign-off command in full on all eight and the project's own sign-off
+# scripts, and exits non-zero unless every step passed and all eight verdicts are SIGNOFF PASS.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 source tests/steps.sh
@@ -17,7 +17,9 @@ step grade-src make grade-src
 step lp-src make lp-src
 step access-src make access-src
 step deep-src make deep-src
-step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done"
+step deep-lp-src make deep-lp-src
+step libraries make synth-libs "$BUILD/kalix_mfe/liberty/.done" "$BUILD/kalix_mfe/liberty/.fast_done" \
+  "$BUILD/kalix_mfe/synth/lib/fakeram7_256x256.lib"
 step lp-synthesis make lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-lp
 
 # RELEASES 1.0 AND 1.1
@@ -173,9 +175,41 @@ deep_chain() {
   step deep-spares-selftest make deep-check-spares-selftest
 }
 
+# RELEASE 1.7, POWER RECOVERY ON THE DEEP-BUFFER DERIVATIVE
+# Synthesized and laid out afresh from release 1.6's sources with the register gates, in 1.6's outline.
+deep_lp_chain() {
+  step deep-lp-synthesis make deep-lp-synth SYNTH_SCRATCH=/tmp/kalix-synth-deep-lp
+  step deep-lp-xcheck make deep-lp-xcheck
+  step deep-lp-unit make deep-lp-unit
+  step deep-lp-mutants make deep-lp-mutants
+  step deep-lp-equiv-release make deep-lp-equiv-release
+  step deep-lp-layout make deep-lp-layout
+  step deep-lp-layout-check-selftest make deep-lp-layout-check-selftest
+  step deep-lp-congestion-map make deep-lp-congestion-map
+  step deep-lp-taps make deep-lp-taps
+  step deep-lp-gate-checks make deep-lp-gate-checks
+  step deep-lp-hold-count make deep-lp-hold-count
+  step deep-lp-picture make deep-lp-picture
+  step deep-lp-handoff make deep-lp-handoff
+  step deep-lp-same-views make deep-lp-same-views DL_VIEW_DIR="$BUILD/kalix_mfe_deep_lp/handoff"
+  step deep-lp-same-views-selftest make deep-lp-same-views-selftest
+  step deep-lp-equiv-synth make deep-lp-equiv-synth
+  step deep-lp-equiv-placed make deep-lp-equiv-placed
+  step deep-lp-equiv-final make deep-lp-equiv-final
+  step deep-lp-check-models make deep-lp-check-models
+  step deep-lp-signoff make deep-lp-signoff-run
+  step deep-lp-power-groups make deep-lp-power-groups
+  step deep-lp-ir-channels make deep-lp-ir-channels
+  step deep-lp-scan-shift make deep-lp-check-scan
+  step deep-lp-vt-share make deep-lp-check-vt
+  step deep-lp-spares make deep-lp-check-spares
+  step deep-lp-spares-selftest make deep-lp-check-spares-selftest
+}
+
 chain compact compact_chain
 chain access access_chain
 chain deep deep_chain
+chain deep_lp deep_lp_chain
 join_chains
 
 finish signoff
