@@ -119,6 +119,7 @@ lp-views:
 -include tools/deep.mk
 -include tools/deep_lp.mk
 -include tools/load_count.mk
+-include tools/survivor.mk
 -include analysis/mtbf/mtbf.mk
 -include analysis/power/power.mk
 
