@@ -339,3 +339,44 @@ Release 1.6 grows the buffer from 64 to 256 slots and lays the block out again i
      - the fill run, which prints the time from the start of the stall until ``in_ready`` stays low
 
 The same reading found no fault in the power goal, the static IR drop, hold or the cell ceiling, so those budgets stand as planned and are measured in the runs. That the kit's Liberty views of the two macros differ only in area and address width was read from the kit's files.
+
+Release 1.7, power recovery
+---------------------------
+
+Release 1.7 lowers release 1.6's power with clock gates on register groups that load rarely, a tree for the larger die, a sizing recovery and hold margins by endpoint group, in 1.6's site. Rows L1 to L5 are the failing cases of that plan, against the port registers' clock window, the hold and power budgets, the resets, the equivalence with release 1.6 and the order of the recovery and the hold repairs. The first power goal of 38.0 mW counted on savings from hold buffers and leakage that row L2 shows to be under 0.1 mW each, so the goal was set at 38.5 mW before the limits were locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan gated the input stream register. Each ``in_data`` bit goes straight into it, and the sign-off holds the port registers within 5% of the period (44.4 ps) of their mean clock arrival, where release 1.0's were already about 40 ps late at SS. A gated leaf 20 to 40 ps later leaves the window, and at FF each bit needs two or three more hold buffers in the K and X pin channel, the most congested place of release 1.6.
+     - high
+     - The input stream register is not gated.
+     - the sign-off's clocks and hold checks on 1.7's layout (r29)
+   * - L2
+     - Hold buffers and leakage draw under 0.1 mW each, so the power must come from gates and the tree, which cost hold. Targets of 450 register-to-register and 1,500 buffers in all left about 53 buffers for each new gate, while release 1.3's two wrapper gates cost 351 and D's gated holding register 96 in release 1.6. A gate on ``k_low_q``, fed from K's gated read register, would add some 250 to 380.
+     - high
+     - Each gate's hold cost is read at FF after the tree and counted by group, a gate is kept only with a net saving and the targets met with its buffers counted, the targets are at most 1,600 in all and 550 register to register, and ``k_low_q`` is left ungated.
+     - the hold buffers by group and by gate of every layout (r28) and of the signed-off layout (r29)
+   * - L3
+     - The plan made each gate's enable the group's load term alone. The range flags' check registers clear at the first reset edge, so the gate would stay closed through a core reset, and a flag set before it would stay 1 where release 1.6 clears it. A gated pointer would keep its old value and send a dropped pair after a reset in mid-traffic.
+     - medium
+     - Every new gate's enable is its load term or the core reset, as for the three unit gates.
+     - the unit bench's reset run after a range error, and the hand-made mutants that drop each gate's reset term
+   * - L4
+     - The input stream register has no enable in release 1.6. Gated on the transfer, its next state differs whenever ``in_valid`` is low, so the planned register-for-register proof against release 1.6 fails on all 256 bits.
+     - medium
+     - The stream register is not gated (row L1), and a group is gated only where release 1.6's RTL already holds its value whenever the enable is low, so that each gated register keeps 1.6's own load condition.
+     - the equivalence of 1.7's synthesized netlist with release 1.6's RTL at the ports and with 1.7's RTL; the checker did not pair the gates as enables, which the specification records
+   * - L5
+     - The plan ran the Vt and size recovery after the routed hold repair. Endpoints leave that repair at 8 ps, a smaller cell on the launching flop's other load shortens its clock-to-output at FF, and a net routed again loses up to 2 ps, so an endpoint falls under the 6 ps margin with no repair after it.
+     - medium
+     - The recovery runs after the tree's setup repair and before the first hold repair, so that both later hold repairs see the final cells.
+     - the routed hold figures at FF of the flow and of the sign-off (r29)
+
+The same reading checked the die-area goal against release 1.6's die (165.78 × 248.67 um, 41,224.51 um²), that the LEF and pin table can stay equal to release 1.6's, the power and hold figures quoted from r24 and r25, the setup floor of 25 ps against release 1.6's +75.6 ps, the clock-gating setup of enables that come from registers, that every new gate opens in shift through ``scan_en``, and that release 1.6's surviving mutant writes only free or already fetched slots, for which the plan asks a test or a proof. It found them sound.

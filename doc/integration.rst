@@ -328,3 +328,19 @@ The pin table of 1.6 gives the layer and position of every pin. The views of 1.6
 What stays is everything else at the ports and in the registers. The port names and directions, the behaviour in cycles with P = 68 and L = 80 for every pair, the port budgets counted from the mean clock arrival at the block's registers, the clocks of 1.125 GHz and 400 MHz, both resets with their least lengths, the register map with CTRL[1] and STATUS[4] and the firmware sequence for counts per batch are those of release 1.5. So is the power goal, at most 45.0 mW for one block on the sustained workload. The block's grid has the layers and pitches of release 1.0 over the larger die, with its supply pins as vertical M9 straps. The power and static IR drop figures of 1.6 are in the README.
 
 Scan needs nothing new from the core. The nine chains keep their ports and clocks, and the spare flip-flops of the layout are in no chain.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 at lower power, a drop-in for 1.6's site (Kalix-MFE specification, section Release 1.7, power recovery). Its LEF abstract and pin table in ``views/1.7/`` are byte for byte those of ``views/1.6/``, so the core places it where it placed 1.6, with the same outline of 165.78 × 248.67 um, the same pins on the same layers and the same supply straps.
+
+What stays for the core is everything at the ports and in the registers: the port names and directions, the behaviour in cycles of release 1.6 (256 slots, ``in_ready`` low for a k beat at 256 held pairs, LEVEL [8:0], P = 68 and L = 80 for every pair), the port budgets counted from the mean clock arrival at the block's registers, the clocks of 1.125 GHz and 400 MHz, both resets with their least lengths, the register map with CTRL[1] and STATUS[4], and the nine scan chains with their ports and clocks.
+
+What changes:
+
+- The timing models. The layout is new inside the same outline: its clock tree, hold buffers and cell sizes differ from 1.6's, and so do the latency and the arcs of the models. The core times and balances its tree to the models of ``views/1.7/``, not to those of 1.6.
+- The power. One block draws less on the sustained workload than 1.6, which the README gives with its run. The goal of one block is at most 38.5 mW, against 45.0 mW for 1.6.
+- The scan chain table. The four new clock gates add no flip-flop, but the chains are stitched again by clock leaf, so the order of flip-flops in each chain differs from 1.6's. ``views/1.7/kalix_mfe_scan_chains.csv`` gives it.
+- The SDC of each mode. The budgets are 1.6's, but each port's delay refers to the register of 1.7's layout whose clock arrives nearest the mean, so the reference pins differ.
+
+The views of 1.7 are written by ``make deep-lp-handoff`` and copied by ``make deep-lp-views``, which fails unless the LEF and the pin table equal those of ``views/1.6/``. The GDS, the netlist and the SPEF stay in ``build/kalix_mfe_deep_lp/`` and are not committed.

@@ -1709,3 +1709,184 @@ Verification
 ~~~~~~~~~~~~
 
 The bench of release 1.5 runs on the patched copy with a fill run added. The fill run stalls the east side until ``in_ready`` stays low, requires exactly 256 pairs held (``slots_held``, a goal of the sign-off) and prints the time from the stall to that point. It then releases the stall and requires all 256 pairs in order, LEVEL 0 and STATUS[3] = 1 (design review, rows S1 and S5). The width rules are covered by runs long enough to wrap the pointers, by collisions of slots 64, 128 and 192 apart, by a unit bench of ``mfe_sram_256x256`` and by hand-made mutants of the widths and of the full condition (row S3).
+
+Release 1.7, power recovery
+---------------------------
+
+Release 1.7 is release 1.6 implemented again with less power, as a drop-in for 1.6's site. It keeps release 1.6's function at every port (256 slots, ``in_ready`` low for a k beat at 256 held pairs, LEVEL [8:0], a pair interval of 68 and a latency of 80 cycles for every pair, the range error, the counter clear and STATUS[4]), its outline of 165.78 × 248.67 um, LEF abstract, pin table, macro columns, power grid, slices and spare grid, and every limit of this specification. The goal is at most 38.5 mW on the sustained workload, the sign-off's power figure taken as in section Release 1.3, power. Releases 1.0 to 1.6 stay as they are.
+
+The sources are release 1.6's patched copy with a patch of the RTL alone, ``deep_lp/register_gates.patch``, which ``make deep-lp-src`` applies to a copy of its own in ``build/kalix_mfe_deep_lp/src``. The configuration ``kalix_mfe_deep_lp`` signs the release off from ``build/kalix_mfe_deep_lp/``, with the settings of ``flow/config_deep_lp.mk`` and release 1.6's constraints, and the hand-off views are in ``views/1.7/``. Measured figures are given in the README and the run records.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 takes 39.51 mW (r25): 20.0 mW of SRAM allowance, 1.13 mW of the macros' own Liberty power, 3.89 mW in the clock tree's buffers and 14.5 mW in the other cells, of which 0.73 mW is leakage. The hold buffers draw 0.04 mW and leakage cannot give 1 mW, so the saving must come from flip-flops clocked without loading and from the tree. Run record r27 ranks release 1.6's register groups by the internal power of their flip-flops against the share of their own clock edges at which they load on the workload (a bound monitor counts both). The groups that pay most for a gate are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - clock in 1.6
+     - loads per pair
+     - internal power, mW
+     - decision
+   * - ``u_input.flags_q``
+     - 256
+     - free-running
+     - 3.5 over the run, 3 in steady state
+     - 0.360
+     - gated
+   * - ``u_decompose.operand_q``
+     - 256
+     - decomposition gate
+     - 2
+     - 0.300
+     - not gated, fed from K's gated read register
+   * - ``u_decompose.result_q``
+     - 256
+     - decomposition gate
+     - 1
+     - 0.287
+     - gated
+   * - ``u_endomorphism.operand_q``
+     - 256
+     - endomorphism gate
+     - 35
+     - 0.365
+     - not gated, loads in half the cycles and is fed from X's read register
+   * - ``u_decompose.v1_q``, ``v2_q``
+     - 256
+     - decomposition gate
+     - 1
+     - 0.287
+     - gated
+   * - ``u_decompose.k_low_q``
+     - 128
+     - decomposition gate
+     - 1
+     - 0.143
+     - not gated, fed from K's gated read register (design review, row L2)
+   * - ``u_status_sync.snapshot_q``
+     - 107
+     - free-running
+     - 4.1 (one a capture)
+     - 0.149
+     - gated
+
+The decomposition's gate is open in 63.5 cycles of a pair, so its registers that load once a pair pay for the other 62.5 edges. The input stream register (0.383 mW) takes ``in_data`` at every edge by design and is not gated (row L1).
+
+Register gates
+~~~~~~~~~~~~~~
+
+Each gate is an ``mfe_clock_gate`` with ``scan_en`` as its test enable, so that every edge passes in shift and the flip-flops behind it shift like every other chain flip-flop. Its enable is the group's load term or the core reset, as for the three unit gates, so that every register behind it still sees the edges of a reset (row L3). Each register keeps release 1.6's own load condition inside its ``always_ff``, and its value held whenever the gate is closed, so the gate is exact (row L4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable
+     - edges per pair on the workload
+   * - ``u_input.u_flags_gate``
+     - ``flags_q``, 256
+     - ``reset | check_k_q | check_x_q | check_y_q``
+     - 3, the check cycles of the k, x and y beats
+   * - ``u_decompose.u_final_gate``
+     - ``v1_q``, ``v2_q``, 256
+     - ``reset | cycle_q == T_FINAL``
+     - 1
+   * - ``u_decompose.u_sign_gate``
+     - ``result_q``, 256
+     - ``reset | cycle_q == T_SIGN``
+     - 1
+   * - ``u_status_sync.u_snapshot_gate``
+     - ``snapshot_q``, 107
+     - ``capture | core_reset``
+     - one a capture of the status handshake, about 4 a pair with ``clk_fab`` at 2.5 ns
+
+In a core reset every gate passes every edge, and in shift (``scan_en`` high) every gate passes every edge. The two decomposition gates sit behind the unit gate ``u_gate_decompose``, whose enable covers the cycles in which ``cycle_q`` can hold ``T_FINAL`` or ``T_SIGN``. Every enable comes from flip-flops, so the clock-gating check at each gate has most of the period.
+
+Every gate is placed beside its registers by the placer, and the tree balances the branch behind it against the rest. A gate is kept only where it saves more than its own power and the tree and hold buffers that it costs, with the hold targets below met with its buffers counted (row L2). ``make deep-lp-gate-checks`` reads each gate's enable check at SS and FF and its place against its registers, and ``make deep-lp-hold-count`` counts the hold buffers whose launching or capturing register lies behind each gate.
+
+Equivalence
+~~~~~~~~~~~
+
+Every netlist of 1.7 is proved equal to 1.7's RTL, as for the other releases. The synthesized netlist of 1.7 is also proved equal to release 1.6's RTL at the ports, for every power-up of the netlist (``make deep-lp-equiv-release``). With the first proof this shows 1.7's RTL equal to 1.6's at the ports. The equivalence checker did not prove it register for register: asked to pair registers with each library clock gate read as the enable of its registers, it left the new gates without partner, and at the block's top it also took the macros' clock pins behind the wrappers' gates as points that differ (r28). What stands in for the register-for-register claim is the patch itself, in which each gated register keeps 1.6's load condition and the gate's enable covers it, and the unit bench below.
+
+Tree
+~~~~
+
+The tree builder reported 563 buffers for 10,500 sinks in release 1.6, which has 0.406 flops per um² of free rows against release 1.3's 0.501, and its leaves are full at 30 sinks (median 27) with a half-perimeter of 14.0 um at the median and 26.6 um at the 90th percentile (r27). A BUFx12 leaf reaches the 50 ps slew limit at SS with about 60 flops and their 1.18 um of wire each, so leaves of 48 would take about a third fewer buffers. The layouts of r28 built both. The tree of 48-sink leaves and a 40 um diameter had 391 buffers against 563 and saved about 0.3 mW, but it cost about 100 more register-to-register hold buffers, and with the routed margin below its register-to-register count reached 555, over the target of 550. The tree therefore keeps release 1.6's settings, 30 sinks within 40 um, which at 1.6's density are leaves of about 74 um² with about 19.5 fF of load, well inside the slew limit.
+
+SRAM clock step
+~~~~~~~~~~~~~~~
+
+The step of section Release 1.3 is kept with two changes, which the settings of 1.7 turn on.
+
+- The hold that a tap must bring to 15 ps also counts the paths that the macro launches into its read register (``SRAM_HOLD_READ``). A tap chosen on the inputs alone put K on the tree's root, 177 um away, and left its read registers to the hold repair.
+- A tap needs only 40 ps of setup at its inputs (``SRAM_SETUP_FLOOR``), and the setup repair after the tree makes the reserve of 100 ps: each macro's clock pin takes the reserve as setup uncertainty above its clock's own during that repair, and the stage fails where a macro's inputs are left under the reserve. E's write data come from an endomorphism operand bit at the end of a fanout chain of about ten inverters, and with the reserve demanded of the tap itself only taps with −30 to −39 ps of input hold were left to E, which took 230 to 400 hold buffers at its inputs (r28).
+
+Recovery
+~~~~~~~~
+
+After the tree's setup repair and before the first hold repair, ``repair_timing -recover_power 100`` downsizes cells on paths with slack and returns SLVT cells to LVT (``POWER_RECOVERY_MARGIN``). Both hold repairs, on the global routes and on the routed layout, then see the final cells (row L5). The repair aims 1 to 1.5% of the period (9 to 13 ps) past its margin at placement's wire estimates, so its margin of 12 ps leaves about 25 ps of setup at SS in func after the step, which 1.7 keeps on every path group for the SRAM's single timing view, and routing adds to it. With a margin of 15 ps the repair took back every change it had made on the layouts with 30-sink leaves (r28). The LEF abstract lists the SLVT layers over the whole die, so it stays equal to 1.6's as long as one SLVT cell is left, and the SLVT fill cells see to that.
+
+Hold margins
+~~~~~~~~~~~~
+
+Release 1.0 padded every endpoint to 15 ps on the global routes, from the largest loss of its worst endpoint between the global routes and the routed layout (r06). Release 1.7 pads each endpoint group by the loss that release 1.6's endpoints of that group took, at FF, from the repaired global routes to the extracted routed layout (r27). The loss is taken at the 99th percentile over the endpoints within 40 ps of the margin, where the padding acts, and rounded up. The routed repair takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - loss, 99th percentile, ps
+     - margin on the global routes, ps
+   * - SRAM wrapper registers
+     - 10.2
+     - 11
+   * - input ports
+     - 10.7
+     - 11
+   * - SRAM inputs
+     - 5.0
+     - 5
+   * - scan links
+     - 3.2
+     - 4
+   * - output stage registers
+     - 3.2
+     - 4
+   * - multiplier accumulators, multiplier operand and digit shift
+     - 3.0 and 2.2
+     - 3
+   * - sequencer
+     - 2.6
+     - 3
+   * - decomposition, register block
+     - 1.7 and 1.1
+     - 2
+   * - input stage, status synchronizer, endomorphism, other registers
+     - 0.6 to 0.9
+     - 1
+   * - output ports, wrappers' other registers
+     - under 0
+     - 0
+
+The margins are given by group in ``HOLD_MARGIN_GROUPS``. During the repair each padded endpoint's capture clock pin takes the group's margin as hold uncertainty above its clock's own, and loses it afterwards.
+
+The routed repair pads every endpoint to 14 ps by the flow's own timing, against 8 ps in the earlier releases. On the layouts of r28 the sign-off read hold at FF up to 7.9 ps worse than the flow for single endpoints, at registers behind the unit gates whose clock branch leaves the tree near its root (``clkbuf_leaf_0_clk_core``), against 0.6 ps in release 1.6. The routed margin is the 6 ps that the sign-off keeps plus that loss, rounded up.
+
+Targets
+~~~~~~~
+
+Besides the limits and the power goal, release 1.7 has three targets of its own, measured by the project's scripts:
+
+- at most 1,600 hold buffers in all and at most 550 register to register, the new gates' buffers included (``make deep-lp-hold-count``)
+- setup at least 25 ps at SS in func on every path group after the recovery step.
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench with the locked patches, release 1.6's, runs unchanged on 1.7's RTL and on every netlist, with coverage and mutants. A unit bench (``tests/unit/deep_lp``) drives the workload's pattern into the whole block and counts each new gated clock's rising edges per pair against the table above, in a core reset and in shift, and a reset run after a range error requires every range flag cleared. Hand-made mutants hold each gate open and drop each gate's reset term, and each is caught (``make deep-lp-mutants``).

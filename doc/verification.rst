@@ -262,3 +262,36 @@ Known weaknesses of release 1.6:
 - On the LEVEL mutant the reads during the random runs reach the bench's stop at 400 errors first, so the directed reads at 255 and 256 were not seen failing on it.
 - The held-write compare is checked by the unit bench alone, as row S3 of the design review expects.
 - The weaknesses of release 1.5 stand, the debugger's read and the fabric reset at the end of the second ERROR cycle among them.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL alone (``deep_lp/register_gates.patch``), so the locked bench with the locked patches, release 1.6's, runs unchanged on the patched copy: the twelve runs pass, the workload still gives an interval of 68 cycles and a latency of 80 for every pair, ``slots_held`` is 256 and the fill takes 15,419 ns (``build/signoff/deep_lp_function``). Gate-level simulation passes 24 of 24 on the synthesized and final netlists.
+
+The gates change no port, so the bench cannot see a gate held open. A unit bench (``tests/unit/deep_lp/kalix_mfe_gates_tb.sv``, ``make deep-lp-unit``) drives the whole block with a simple driver of its own: resets, the enable over AHB-Lite, pairs every 68 cycles with the east side ready, four of 25 pairs out of range. It counts each new gated clock's rising edges and passes 20 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - requires
+   * - pair interval, each gate
+     - in each of 22 intervals of 68 cycles, 3 edges of ``flags_clk``, 1 of ``final_clk``, 1 of ``sign_clk``, and as many of ``snapshot_clk`` as captures (3 or 4 an interval)
+   * - function totals, each gate
+     - outside reset and shift, 75, 25, 25 and 100 edges for 25 pairs and 100 captures
+   * - reset, each gate
+     - exactly one edge in each of 60 core-reset cycles
+   * - shift, each gate
+     - exactly one edge in each of 40 cycles with ``scan_en`` high
+   * - east stream
+     - the 25 pairs in order with their range flags
+   * - flags after a core reset
+     - a flag set by an out-of-range pair in slot 0 is 0 after a core reset (review row L3)
+   * - bus
+     - every write and wait of the driver as the interface gives it
+
+``make deep-lp-mutants`` applies eight hand-made mutants to copies of the patched sources, runs the unit bench on each and requires each to fail while the unmutated copy passes. Each gate held open is caught by the pair-interval and function-total counts, and each gate without its reset term by the reset count, the flags gate's also by the flags after a core reset. The top bench was not run on the mutants, since each copy's build takes minutes.
+
+The sign-off's own mutants on 1.7's RTL are 28 of 30 over all modules and 19 of 20 in control logic. The survivors over all modules are those of release 1.3 (``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset). In control logic bit 27 of ``range_errors_q`` stuck at 0 survives, since no run counts 2^27 range errors after a clear.
+
+Release 1.6's survivor, the range-flag write enable stuck at 1, is not in 1.7's draw. ``make deep-survivor`` compares 1.6's RTL with the mutated copy at the ports with the equivalence checker, from both resets and with registers free, after proving the mutant's netlist equal to the mutated RTL. A planted mutant that a port does see (``in_ready`` held high) ends not equivalent.

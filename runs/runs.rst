@@ -276,3 +276,33 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 50,636
      - 8,172
+   * - `r27 <r27_release_1_7_baseline.rst>`_
+     - 21d9217
+     - release 1.7: power of release 1.6 by register group and clock tree level, load counts on the workload, hold slack lost from the global routes to the routed layout by endpoint group
+     - +75.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 50,636
+     - 8,172
+   * - `r28 <r28_release_1_7_layouts.rst>`_
+     - ff70fc1
+     - release 1.7: eleven layouts of the gates, the tree, the SRAM taps, the hold margins and the recovery, flow and sign-off timing, power
+     - +71.7
+     - 0
+     - +11.5
+     - 0
+     - 0 router violations
+     - 51,119
+     - 8,167
+   * - `r29 <r29_release_1_7_signoff.rst>`_
+     - 3751778
+     - release 1.7: sign-off of the development build in two partial runs (function; every other group but DRC), the own scripts, power by group, drop by pin channel
+     - +71.7
+     - 0
+     - +11.5
+     - 0
+     - not run
+     - 51,119
+     - 8,167
