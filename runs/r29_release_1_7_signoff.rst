@@ -86,6 +86,11 @@ Own scripts
    * - congestion on the global routes
      - no overflow; median use 5%, 99th percentile 70%, highest 104%, 304 gcells over 80%
 
+The congestion map of the global routes (``make deep-lp-congestion-map``, copied to ``doc/images/congestion_deep_lp.png``) has its hot spots where release 1.6 has them, in the pin channel of K and X and at the north-west corner of D's pin channel:
+
+.. image:: ../doc/images/congestion_deep_lp.png
+   :width: 40%
+
 SRAM clock taps (routed, ``make deep-lp-taps``):
 
 .. list-table::
