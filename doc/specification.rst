@@ -1889,4 +1889,4 @@ Besides the limits and the power goal, release 1.7 has three targets of its own,
 Verification
 ~~~~~~~~~~~~
 
-The locked bench with the locked patches, release 1.6's, runs unchanged on 1.7's RTL and on every netlist, with coverage and mutants. A unit bench (``tests/unit/deep_lp``) drives the workload's pattern into the whole block and counts each new gated clock's rising edges per pair against the table above, in a core reset and in shift, and a reset run after a range error requires every range flag cleared. Hand-made mutants hold each gate open and drop each gate's reset term, and each is caught (``make deep-lp-mutants``).
+The locked bench with the locked patches, release 1.6's, runs unchanged on 1.7's RTL and on every netlist, with coverage and mutants. A unit bench (``tests/unit/deep_lp``) drives the workload's pattern into the whole block and counts each new gated clock's rising edges per pair against the table above, in a core reset and in shift, and a reset run after a range error requires every range flag cleared. Hand-made mutants hold each gate open and drop each gate's reset term, and each is caught (``make deep-lp-mutants``). A unit bench of the sequencer's counters steps each of them across bits 7, 15, 27 and 31 from a value written by the bench, for the counters' upper bits that no bench run reaches.

@@ -4,8 +4,14 @@ cd "$(dirname "$0")/../.."
 work=${MUTANT_DIR:-build/kalix_mfe_deep_lp/mutants}
 jobs=${MUTANT_JOBS:-4}
 source_dir=build/kalix_mfe_deep_lp/src
-unit_list=tests/unit/deep_lp/kalix_mfe_gates.f
-unit_name=$(basename "$unit_list" .f)
+unit_dir=tests/unit/deep_lp
+shopt -s nullglob
+unit_lists=("$unit_dir"/*.f)
+shopt -u nullglob
+unit_names=()
+for unit_list in "${unit_lists[@]}"; do
+  unit_names+=("$(basename "$unit_list" .f)")
+done
 fault_dir=${MUTANT_FAULT_DIR:-tests/faults/deep_lp}
 mkdir -p "$work" || exit 1
 work=$(cd "$work" && pwd)
@@ -17,40 +23,61 @@ for part in rtl tb files.f bench.f; do
     exit 1
   fi
 done
-if [ ! -f "$unit_list" ]; then
-  echo "deep-lp mutants: FAIL, no $unit_list"
+if [ "${#unit_lists[@]}" -eq 0 ]; then
+  echo "deep-lp mutants: FAIL, no unit bench lists in $unit_dir"
   exit 1
 fi
 
 # The top bench is left out, because its build takes minutes on each copy.
-echo "deep-lp mutants: the unit bench $unit_name on each copy, no top bench runs"
+echo "deep-lp mutants: the unit benches $(echo "${unit_names[*]}" | sed 's/ /, /g') on each copy, no top bench runs"
 
-# UNIT BENCH ON ONE COPY
-# Leaves in $copy/verdict one line: pass, caught with its failing checks, broken, or failed without a check.
+# UNIT BENCHES ON ONE COPY
+# Leaves in $copy/verdict one line: pass, caught with each failing bench and its checks, broken, or failed
+# without a check. A copy is caught when any bench fails on it, and broken when any bench does not build.
 check_copy() {
   local copy=$1
-  local list=$copy/$unit_name.f
-  local log=$copy/unit/$unit_name.log
-  local status
-  sed "s|^$source_dir/|$copy/src/|" "$unit_list" > "$list"
-  if [ "$(grep -c "^$copy/src/rtl/" "$list")" -ne "$(grep -c "^$source_dir/rtl/" "$unit_list")" ] \
-      || grep -q "^$source_dir/" "$list"; then
-    echo "unit: broken, the list $list does not point at the copy" > "$copy/verdict"
-    return
-  fi
-  UNIT_DIR="$copy/unit" UNIT_LISTS="$list" UNIT_JOBS=$jobs bash tests/unit/run.sh > "$copy/unit.log" 2>&1
+  local lists=()
+  local catches=()
+  local silent=""
+  local index list name log status
+  for index in "${!unit_lists[@]}"; do
+    list=$copy/${unit_names[$index]}.f
+    sed "s|^$source_dir/|$copy/src/|" "${unit_lists[$index]}" > "$list"
+    if [ "$(grep -c "^$copy/src/rtl/" "$list")" -ne "$(grep -c "^$source_dir/rtl/" "${unit_lists[$index]}")" ] \
+        || grep -q "^$source_dir/" "$list"; then
+      echo "unit: broken, the list $list does not point at the copy" > "$copy/verdict"
+      return
+    fi
+    lists+=("$list")
+  done
+  UNIT_DIR="$copy/unit" UNIT_LISTS="${lists[*]}" UNIT_JOBS=$jobs bash tests/unit/run.sh > "$copy/unit.log" 2>&1
   status=$?
-  if grep -q 'FAIL, build' "$copy/unit.log" || [ ! -f "$log" ]; then
-    echo "unit: broken, the bench did not build, $copy/unit.log" > "$copy/verdict"
-  elif [ "$status" -eq 0 ]; then
+
+  for name in "${unit_names[@]}"; do
+    log=$copy/unit/$name.log
+    if grep -q "^unit $name: FAIL, build" "$copy/unit.log" || [ ! -f "$log" ]; then
+      echo "unit: broken, the bench $name did not build, $copy/unit.log" > "$copy/verdict"
+      return
+    elif grep -q "^unit $name: pass$" "$copy/unit.log"; then
+      continue
+    elif grep -q '^FAIL check ' "$log"; then
+      catches+=("$name ($(grep '^FAIL check ' "$log" | sed 's/^FAIL check \([^:]*\):.*$/\1/' | paste -sd ';' \
+        | sed 's/;/; /g'))")
+    elif grep -q 'Assertion failed\|^FAIL' "$log"; then
+      catches+=("$name before its checks (first $(grep -m 1 'Assertion failed\|^FAIL' "$log"))")
+    else
+      silent=$log
+    fi
+  done
+
+  if [ "${#catches[@]}" -gt 0 ]; then
+    echo "unit: caught by $(printf '%s\n' "${catches[@]}" | paste -sd '|' | sed 's/|/, and by /g')" > "$copy/verdict"
+  elif [ -n "$silent" ]; then
+    echo "unit: failed without a failing check, $silent" > "$copy/verdict"
+  elif [ "$status" -eq 0 ] && grep -q "^unit: ${#unit_names[@]} passed, 0 failed$" "$copy/unit.log"; then
     echo "unit: pass" > "$copy/verdict"
-  elif grep -q '^FAIL check ' "$log"; then
-    echo "unit: caught by $(grep '^FAIL check ' "$log" | sed 's/^FAIL check \([^:]*\):.*$/\1/' | paste -sd ';' \
-      | sed 's/;/; /g')" > "$copy/verdict"
-  elif grep -q 'Assertion failed\|^FAIL' "$log"; then
-    echo "unit: caught before the checks, first $(grep -m 1 'Assertion failed\|^FAIL' "$log")" > "$copy/verdict"
   else
-    echo "unit: failed without a failing check, $log" > "$copy/verdict"
+    echo "unit: failed without a failing check, $copy/unit.log" > "$copy/verdict"
   fi
 }
 
@@ -62,7 +89,7 @@ chmod -R u+w "$work/unmutated/src"
 check_copy "$work/unmutated"
 echo "unmutated $(cat "$work/unmutated/verdict")"
 if ! grep -q '^unit: pass$' "$work/unmutated/verdict"; then
-  echo "unmutated: FAIL, the bench must pass on the unmutated copy"
+  echo "unmutated: FAIL, every bench must pass on the unmutated copy"
   problems=$((problems + 1))
 fi
 
@@ -127,7 +154,7 @@ for patch_file in "${patches[@]}"; do
       caught=$((caught + 1))
       ;;
     "unit: pass")
-      echo "mutant $mutant: FAIL, survived, every check of the bench passed"
+      echo "mutant $mutant: FAIL, survived, every check of every bench passed"
       problems=$((problems + 1))
       ;;
     *)
