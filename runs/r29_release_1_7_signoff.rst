@@ -55,7 +55,7 @@ Two partial runs of ``signoff/kalix_mfe_deep_lp.toml`` together cover every chec
 
 The rtl check proved all but 4 of 32,948 compare points and ran the rest (four bits of ``u_endomorphism.quotient_q``) over 20,000 random cycles, as it notes.
 
-The mutants' survivors are ``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset, both of release 1.3, and in the control draw bit 27 of ``range_errors_q`` stuck at 0 in the counter-clear branch. The last one shows only after 2^27 range errors since a clear, which no run of the bench reaches. Release 1.6's survivor, the range-flag write enable stuck at 1, is not in this draw.
+The mutants' survivors are ``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset, both of release 1.3, and in the control draw bit 27 of ``range_errors_q`` stuck at 0 in the counter-clear branch. The last one shows only after 2^27 range errors since a clear, which no run of the bench reaches. A unit bench of the counters, written after this run, writes each counter to just below bits 7, 15, 27 and 31 and steps it once; a hand-made copy of the survivor fails it at the step from 2^27 − 1. Release 1.6's survivor, the range-flag write enable stuck at 1, is not in this draw.
 
 Own scripts
 -----------
@@ -77,8 +77,8 @@ Own scripts
      - 4.18% (1.6: 6.56%)
    * - four-state reset check
      - pass
-   * - unit bench of the gates, hand-made mutants
-     - 20 of 20; 8 of 8 caught
+   * - unit benches of the gates and of the counters, hand-made mutants
+     - 20 of 20 and 19 of 19; 9 of 9 caught
    * - hold buffers (``make deep-lp-hold-count``)
      - 1,077: 0 macro inputs, 492 port paths, 157 scan hops, 428 register to register; 42 behind the new gates
    * - clock-gate checks (``make deep-lp-gate-checks``)
