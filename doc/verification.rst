@@ -294,4 +294,4 @@ The gates change no port, so the bench cannot see a gate held open. A unit bench
 
 The sign-off's own mutants on 1.7's RTL are 28 of 30 over all modules and 19 of 20 in control logic. The survivors over all modules are those of release 1.3 (``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset). In control logic bit 27 of ``range_errors_q`` stuck at 0 survives, since no run counts 2^27 range errors after a clear. A second unit bench (``tests/unit/deep_lp/mfe_sequencer_counters_tb.sv``) kills it: it writes each of the three 32-bit counters to 2^7 − 1, 2^15 − 1, 2^27 − 1 and 2^31 − 1 from the bench, drives one counted event and requires the value plus one, and checks the counter clear with and without an event in the same cycle (19 checks). ``make deep-lp-mutants`` runs both unit benches on every copy, and the hand-made copy of the survivor (``range_errors_bit27_stuck_at_0.patch``) fails the counter bench at the step from 2^27 − 1, so nine of nine mutants are caught. The counter bench was added after the clean-checkout run of r30 had started, so that run ran the gates' bench and eight mutants only.
 
-Release 1.6's survivor, the range-flag write enable stuck at 1, is not in 1.7's draw. ``make deep-survivor`` compares 1.6's RTL with the mutated copy at the ports with the equivalence checker, from both resets and with registers free, after proving the mutant's netlist equal to the mutated RTL. A planted mutant that a port does see (``in_ready`` held high) ends not equivalent.
+Release 1.6's survivor, the range-flag write enable stuck at 1, is not in 1.7's draw, and it is still neither killed nor proved harmless. We found no port sequence that tells it apart, for the reasons given under Release 1.6. ``make deep-survivor`` compares 1.6's RTL with the mutated copy at the ports with the equivalence checker, from both resets and with registers free, after proving the mutant's netlist equal to the mutated RTL. The netlist proof passes, and the comparison at the ports ended undecided (exit 2) when its search used up its budget at 2,414 s, with the 256 flags as the points that differ, so the rule fails. A job that let the unreset registers power up as chosen after the reset was also undecided after 3,600 s, and the input stage alone is not equivalent, since ``range_flags`` is its port. A planted mutant that a port does see (``in_ready`` held high) ends not equivalent, as it should. A bounded model check of the input stage, sequencer and output stage in an open tool, asserting that both flag arrays agree at the output stage's flag read, reached 46 cycles with no failure and was not kept; it proves nothing beyond those cycles. The eight gate mutants were also run through the twelve runs of the locked bench in a scratch script, and all 108 runs passed, as the gates change no port.
