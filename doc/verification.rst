@@ -290,7 +290,7 @@ The gates change no port, so the bench cannot see a gate held open. A unit bench
    * - bus
      - every write and wait of the driver as the interface gives it
 
-``make deep-lp-mutants`` applies the hand-made mutants to copies of the patched sources, runs the unit benches on each and requires each to fail while the unmutated copy passes. Each gate held open is caught by the pair-interval and function-total counts, and each gate without its reset term by the reset count, the flags gate's also by the flags after a core reset. The top bench was not run on the mutants, since each copy's build takes minutes.
+``make deep-lp-mutants`` applies the hand-made mutants to copies of the patched sources, runs the unit benches on each and requires each to fail while the unmutated copy passes. Each gate held open is caught by the pair-interval and function-total counts, and each gate without its reset term by the reset count, the flags gate's also by the flags after a core reset. ``make deep-lp-mutants`` leaves the top bench out, since its build takes minutes on each copy.
 
 The sign-off's own mutants on 1.7's RTL are 28 of 30 over all modules and 19 of 20 in control logic. The survivors over all modules are those of release 1.3 (``u_sram_y.hold_data_q[255]`` stuck at 0 and bit 2 of ``decompose_slot_q`` inverted in reset). In control logic bit 27 of ``range_errors_q`` stuck at 0 survives, since no run counts 2^27 range errors after a clear. A second unit bench (``tests/unit/deep_lp/mfe_sequencer_counters_tb.sv``) kills it: it writes each of the three 32-bit counters to 2^7 − 1, 2^15 − 1, 2^27 − 1 and 2^31 − 1 from the bench, drives one counted event and requires the value plus one, and checks the counter clear with and without an event in the same cycle (19 checks). ``make deep-lp-mutants`` runs both unit benches on every copy, and the hand-made copy of the survivor (``range_errors_bit27_stuck_at_0.patch``) fails the counter bench at the step from 2^27 − 1, so nine of nine mutants are caught. The counter bench was added after the clean-checkout run of r30 had started, so that run ran the gates' bench and eight mutants only.
 
