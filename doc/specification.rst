@@ -1830,7 +1830,7 @@ The step of section Release 1.3 is kept with two changes, which the settings of 
 Recovery
 ~~~~~~~~
 
-After the tree's setup repair and before the first hold repair, ``repair_timing -recover_power 100`` downsizes cells on paths with slack and returns SLVT cells to LVT (``POWER_RECOVERY_MARGIN``). Both hold repairs, on the global routes and on the routed layout, then see the final cells (row L5). The repair aims 1 to 1.5% of the period (9 to 13 ps) past its margin at placement's wire estimates, so its margin of 12 ps leaves about 25 ps of setup at SS in func after the step, which 1.7 keeps on every path group for the SRAM's single timing view, and routing adds to it. With a margin of 15 ps the repair took back every change it had made on the layouts with 30-sink leaves (r28). The LEF abstract lists the SLVT layers over the whole die, so it stays equal to 1.6's as long as one SLVT cell is left, and the SLVT fill cells see to that.
+After the tree's setup repair and before the first hold repair, ``repair_timing -recover_power 100`` downsizes cells on paths with slack and returns SLVT cells to LVT (``POWER_RECOVERY_MARGIN``). Both hold repairs, on the global routes and on the routed layout, then see the final cells (row L5). The repair aims 1 to 1.5% of the period (9 to 13 ps) past its margin at placement's wire estimates, so its margin of 12 ps leaves about 25 ps of setup at SS in func after the step, which 1.7 keeps on every path group for the SRAM's single timing view, and routing adds to it. With a margin of 15 ps the repair took back every change it had made on the layouts with 30-sink leaves (r28). On the signed-off layout the step saved no power that the layout-to-layout spread does not cover (r29). The LEF abstract lists the SLVT layers over the whole die, so it stays equal to 1.6's as long as one SLVT cell is left, and the SLVT fill cells see to that.
 
 Hold margins
 ~~~~~~~~~~~~

@@ -157,6 +157,11 @@ Static drop by macro pin channel (``make deep-lp-ir-channels`` on this run's vol
      - 1.85
      - 3.42
 
+Recovery alone
+--------------
+
+Layout 13 is this layout's settings without the recovery step (``POWER_RECOVERY_MARGIN`` empty on make's command line, in a scratch folder), signed off for power alone (``--only power``). It draws 37.77 mW against this layout's 37.82 mW, with 6.25 against 6.30 mW in the combinational cells, 7.10 and 3.29 mW in the sequential cells and the clock in both, and 0.725 mW of leakage in both. Its SLVT share is 4.17% against 4.18%, and it has 1,078 hold buffers, 469 register to register. The 2,020 cells that the recovery resized are sized again by the setup repair on the global routes, and the step leaves no saving that the layout-to-layout spread does not cover. It stays in the flow for the order that review row L5 asks, with its 25 ps floor kept.
+
 Power by group against r25 is in the README's section on release 1.7 (``make deep-lp-power-groups`` on this run's per-instance table).
 
 Not done in this run
@@ -164,4 +169,3 @@ Not done in this run
 
 - DRC was not run on this layout here; it runs in the whole sign-off run of r30.
 - The record was not written; the clean-checkout run of r30 writes it.
-- The power of the recovery alone was not measured (r28).
