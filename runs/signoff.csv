@@ -128,6 +128,30 @@ kalix_mfe_deep,slots_held,256
 kalix_mfe_deep,synth_cells,42649
 kalix_mfe_deep,timed_endpoints,43742
 kalix_mfe_deep,wire_length_um,578916
+kalix_mfe_deep_lp,bench_cycles_per_pair,68
+kalix_mfe_deep_lp,bench_digit_width,8
+kalix_mfe_deep_lp,bench_fill_time_ns,15418.5
+kalix_mfe_deep_lp,bench_latency_max_cycles,80
+kalix_mfe_deep_lp,bench_latency_min_cycles,80
+kalix_mfe_deep_lp,bench_slots_held,256
+kalix_mfe_deep_lp,cell_area_um2,8166.59
+kalix_mfe_deep_lp,core_area_um2,40334
+kalix_mfe_deep_lp,die_area_um2,41224.5
+kalix_mfe_deep_lp,digit_width,8
+kalix_mfe_deep_lp,excepted_endpoints,828
+kalix_mfe_deep_lp,exceptions,7
+kalix_mfe_deep_lp,hold_slack_ns,0.011548
+kalix_mfe_deep_lp,latency_over_640_per_w,0
+kalix_mfe_deep_lp,latency_spread_cycles,0
+kalix_mfe_deep_lp,max_delays_ns,10.8889
+kalix_mfe_deep_lp,pair_interval_over_640_per_w,-12
+kalix_mfe_deep_lp,period_ns,0.888889
+kalix_mfe_deep_lp,power_mw,37.8233
+kalix_mfe_deep_lp,setup_slack_ns,0.071683
+kalix_mfe_deep_lp,slots_held,256
+kalix_mfe_deep_lp,synth_cells,44211
+kalix_mfe_deep_lp,timed_endpoints,43750
+kalix_mfe_deep_lp,wire_length_um,573615
 kalix_mfe_lp,bench_cycles_per_pair,68
 kalix_mfe_lp,bench_digit_width,8
 kalix_mfe_lp,bench_latency_max_cycles,80
