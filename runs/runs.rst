@@ -306,3 +306,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - not run
      - 51,119
      - 8,167
+   * - `r30 <r30_release_1_7.rst>`_
+     - 3751778
+     - release 1.7: make signoff of all eight configurations in a clean checkout (1.7's record written; the grade, 1.5 and 1.6 sign-off runs again after a full disk, all PASS), release run of 1.7, CI
+     - +71.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 51,119
+     - 8,167
