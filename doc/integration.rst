@@ -109,7 +109,7 @@ Release 1.1 adds the counter clear, CTRL[1] (Kalix-MFE interface, section Counte
 For an exact count per batch, firmware does the following.
 
 1. Write CTRL = 0 to end the batch.
-2. Poll STATUS until bit 3 (idle) reads 1, and wait 100 ns more, so that the snapshot holds the last pair.
+2. Wait 110 ns after the write, then poll STATUS until bit 3 (idle) reads 1, and wait 100 ns more, so that the snapshot holds the last pair. The first wait covers the enable's 4 ``clk_core`` cycles, the edge by which LEVEL counts a transfer and the snapshot's 100 ns, so that no STATUS read shows a state from before a last k beat that the old enable let in.
 3. Read PAIRS_IN, PAIRS_OUT and RANGE_ERRORS, which are the batch's counts.
 4. Write CTRL = 0x3 to clear the counters and start the next batch. Its first pair is counted, because the enable reaches the core only after the clear edge.
 5. Poll CTRL until bit 1 reads 0 before reading any count of the new batch.
@@ -158,7 +158,7 @@ The bounds of the counter clear keep their cycles and become shorter in ns (Kali
      - 67.8 ns
      - 65.0 ns
 
-The firmware of release 1.1 and the bucket engine's schedule are unchanged in cycles. Beat 0 of every pair leaves L = 80 ``clk_core`` cycles after its y beat, now 60 ns, and the block takes a y beat at most every 68 cycles, now 51 ns. The firmware sequence for exact counts per batch stands as written, with its wait of 100 ns, and a time-out taken from the bounds of release 1.1 still covers the grade, since every bound is shorter.
+The firmware of release 1.1 and the bucket engine's schedule are unchanged in cycles. Beat 0 of every pair leaves L = 80 ``clk_core`` cycles after its y beat, now 60 ns, and the block takes a y beat at most every 68 cycles, now 51 ns. The firmware sequence for exact counts per batch stands as written, with its waits of 110 ns and 100 ns, and a time-out taken from the bounds of release 1.1 still covers the grade, since every bound is shorter.
 
 The views of the grade are in a folder of their own, ``views/1333/``, beside the views of release 1.0 in ``views/`` and those of release 1.1 in ``views/1.1/``. It holds the four timing models, the SDC of each mode and the scan chain table, all of which follow the grade's own layout. The LEF abstract and the pin table are those of release 1.0, ``views/kalix_mfe.lef`` and ``views/kalix_mfe_pins.csv``, and the grade's sign-off holds its build to them. The GDS, the netlist and the SPEF stay in the grade's build folder and are not committed.
 

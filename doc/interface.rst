@@ -141,7 +141,7 @@ Pairs leave in the order in which they were accepted, and the beats of a pair le
 The west stream
 ---------------
 
-The beats of a pair are k, x and y, in that order, with no marker. The block counts beats from k after every core reset, so the loader must be reset with ``rst_core_n``. While ``in_valid`` is low, ``in_data`` is ignored.
+The beats of a pair are k, x and y, in that order, with no marker. The block counts beats from k after every core reset, so the loader must be reset with ``rst_core_n``. While ``in_valid`` is low, ``in_data`` is ignored. The loader may lower ``in_valid``, and change ``in_data``, in a cycle without a transfer.
 
 ``in_ready`` is high in a cycle exactly when the core is out of reset and the next beat can be taken:
 
@@ -218,9 +218,9 @@ An ERROR response (two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high, th
 
 From release 1.5, every access that gets an ERROR response sets STATUS[4], and it changes nothing else (section Release 1.5). In releases 1.0 to 1.4 it leaves no trace in the registers.
 
-STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two. STATUS[3] (idle) is 1 when the buffer level is 0. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, and the snapshot registers read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer and changes within 3 ``clk_fab`` cycles of the reset being asserted or released. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. While the core is in reset, the snapshot registers keep their last value. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, so until then no read returns STATUS[1] = 1 together with STATUS[0] = 1.
+STATUS[2] and [3], LEVEL, PAIRS_IN, PAIRS_OUT and RANGE_ERRORS come from a snapshot of the core's counters, which the block refreshes continuously. Each read returns a value that the core held at one instant within the last 100 ns, never a mix of two, outside the two times named below (before the first snapshot after a fabric reset, and around a core reset). STATUS[3] (idle) is 1 when the buffer level is 0. LEVEL, and with it STATUS[3], counts a k beat and a beat 3 at the first ``clk_core`` edge after the edge that transfers it, as the counters do. STATUS[1] is 0 after a fabric reset until the first snapshot arrives, within 100 ns of the later of the end of the fabric reset and the core's release, and the snapshot registers, STATUS[3:2] included, read 0 until then. STATUS[0] follows ``rst_core_n`` through a synchronizer. A read whose address phase is taken at the first or second ``clk_fab`` edge after ``rst_core_n`` changes returns the old value, one taken at the third returns the new value (the old one where the synchronizer resolves late), and one taken at the fourth or later returns the new value. A fabric reset sets it to 1, and it reads 1 for up to 3 ``clk_fab`` cycles after the fabric reset ends while the synchronizer refills. The snapshot registers keep their value through a core reset and until the first snapshot after it, which arrives within 100 ns of the release, so a read in that time can return STATUS[0] = 0 together with STATUS[3:2], LEVEL and the counters from before the reset. The first snapshot after a fabric reset is one that the core takes after that reset has ended, so no read after a fabric reset returns a value captured before or during it. If ``rst_core_n`` is low when a fabric reset ends, STATUS[1] and the snapshot registers stay 0 until the core has left reset, so until then no read returns STATUS[1] = 1 together with STATUS[0] = 1.
 
-A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the end of its data phase.
+A write of CTRL.enable reaches the core within 4 ``clk_core`` cycles after the end of its data phase. The fourth ``clk_core`` edge after the end of the data phase is the first that samples ``in_ready`` with the new value, or the fifth where the synchronizer resolves late, for a rise and a fall alike. STATUS[2] takes the new value one ``clk_core`` cycle before ``in_ready`` follows it.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -254,7 +254,7 @@ From release 1.1, CTRL[1] zeroes PAIRS_IN, PAIRS_OUT and RANGE_ERRORS without a 
 
 The clear edge also comes no earlier than the third ``clk_core`` edge after the first ``clk_fab`` edge after W, so every event before that edge is counted before the clear.
 
-The counts since a clear can be read once CTRL[1] reads 0, but the counts up to the clear edge cannot: the snapshot that holds them is replaced before CTRL[1] falls. For an exact count per batch, firmware therefore ends a batch by writing CTRL = 0, waits until STATUS[3] (idle) reads 1 and 100 ns more, reads the batch's counters, and starts the next batch with CTRL = 0x3, then polls CTRL until bit 1 reads 0 before it reads counts of the new batch. Counts read while CTRL[1] reads 1 may lie on either side of the clear. A clear written while pairs stream loses no event either, but the events between the last read and the clear edge are counted in no read.
+The counts since a clear can be read once CTRL[1] reads 0, but the counts up to the clear edge cannot: the snapshot that holds them is replaced before CTRL[1] falls. For an exact count per batch, firmware therefore ends a batch by writing CTRL = 0, waits 110 ns after the write, then polls STATUS until bit 3 (idle) reads 1 and waits 100 ns more, reads the batch's counters, and starts the next batch with CTRL = 0x3, then polls CTRL until bit 1 reads 0 before it reads counts of the new batch. The 110 ns cover the enable's 4 ``clk_core`` cycles at either ``clk_core`` period, the edge by which LEVEL counts a transfer and the snapshot's 100 ns: a STATUS read before then can return a state from before the last k beat that the old enable let in. Polling for STATUS[2] = 0 together with STATUS[3] = 1 does not replace the wait, since a k beat can be taken at the very edge whose snapshot shows the enable at 0 and the core idle. Counts read while CTRL[1] reads 1 may lie on either side of the clear. A clear written while pairs stream loses no event either, but the events between the last read and the clear edge are counted in no read.
 
 Resets
 ------
@@ -269,7 +269,7 @@ Both resets are synchronous: each is sampled at the rising edges of its own cloc
      - what it clears
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
-     - every slot and pair in flight, the beat count (the next beat is k), the counters, both engines and the east stream. ``in_ready`` and ``out_valid`` are low from the second edge that samples the reset low until the reset ends, and for up to 3 cycles after.
+     - every slot and pair in flight, the beat count (the next beat is k), the counters, both engines and the east stream. ``in_ready`` and ``out_valid`` are driven low at the second edge that samples the reset low, so the first two such edges can still sample them high and the third and later sample them low, and they stay low until the reset ends, and for up to 3 cycles after. An east beat that leaves at one of those two edges is a correct beat of the pair that the reset cuts. The loader holds ``in_valid`` low from the second edge that samples the reset low. With CTRL.enable at 1, the fourth edge after the first edge that samples ``rst_core_n`` high is the first that samples ``in_ready`` high for the k beat.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles
      - CTRL.enable (to 0), CTRL[1] (to 0), the snapshot registers (to 0) and STATUS[1]. The core finishes every pair whose k beat it had taken, and takes no k beat from 5 ``clk_core`` cycles after the first edge that samples ``rst_fab_n`` low.
@@ -322,7 +322,7 @@ Bounds of the counter clear
      - 20 ``clk_core`` cycles plus 20 ``clk_fab`` cycles
      - 65.0 ns
 
-A clear that was pending at a fabric reset, if it is performed, is performed no later than 3 ``clk_core`` cycles (2.25 ns) after the first edge that samples ``rst_fab_n`` low. The earliest clear edge and every other rule of the section Counter clear stand as stated. Each snapshot read still returns a value that the core held within the last 100 ns, so the firmware's wait of 100 ns after STATUS[3] reads 1 stands as well.
+A clear that was pending at a fabric reset, if it is performed, is performed no later than 3 ``clk_core`` cycles (2.25 ns) after the first edge that samples ``rst_fab_n`` low. The earliest clear edge and every other rule of the section Counter clear stand as stated. Each snapshot read still returns a value that the core held within the last 100 ns, and 4 ``clk_core`` cycles are now 3.0 ns, so the firmware's waits of 110 ns after the write and 100 ns after STATUS[3] reads 1 stand as well.
 
 Synchronizers
 ~~~~~~~~~~~~~

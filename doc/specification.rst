@@ -655,7 +655,7 @@ The steps that compare times of the two clocks were checked again at 750 ps.
 - After a core reset the bounds count from edge 17, because the fabric side's acknowledge has fallen by then. The section Latency compares the least reset length of 14.2 ns with the three ``clk_fab`` edges that the acknowledge needs. At 750 ps the comparison is 11.25 ns from edge 2 to edge 17 against 7.5 ns (previous section), and it still holds.
 - ``clear_carried_q`` is a qualified crossing whose margin comes from the bound on paths between the clocks. In the grade's constraints that bound is 750 ps, so the flag settles at the counters within 750 ps of the raise. The earliest capture that reads it is the third ``clk_core`` edge after the raise, at least 2 × 750 ps = 1.5 ns later, so the flag is still stable at least one ``clk_core`` cycle before it. The margin holds because the bound follows the period. With the 1.0 bound of 888.889 ps it would be 611 ps, less than a cycle.
 - After a fabric reset a capture can follow for three ``clk_core`` edges, 2.25 ns, while the next raise comes 10 ns after the request fell, so ``clear_carried_q`` is stable through that capture. A pending clear, if performed, is performed within those 2.25 ns.
-- Outside a core reset, a snapshot is copied within four ``clk_fab`` edges of its capture (10 ns), and the next copy comes at most one round (26.0 ns) later. A read therefore takes a value at most 36 ns old at the edge of its address phase (37.1 ns at 888.889 ps), within the 100 ns that the interface states, so the firmware's wait of 100 ns stands.
+- Outside a core reset, a snapshot is copied within four ``clk_fab`` edges of its capture (10 ns), and the next copy comes at most one round (26.0 ns) later. A read therefore takes a value at most 36 ns old at the edge of its address phase (37.1 ns at 888.889 ps), within the 100 ns that the interface states, so the firmware's waits of 110 ns and 100 ns stand.
 
 None of the steps of the 1.0 and 1.1 arguments fails at 750 ps, and no length or bound in cycles changes.
 

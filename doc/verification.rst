@@ -84,7 +84,8 @@ Known weaknesses
 
 - Two mutants survive, and neither changes any port in any cycle of the nine runs. Inverting bit 2 of the decomposition's slot register only toggles the D memory's address while the memory is idle, since the decomposition takes an even number of cycles (62) at w = 8. Holding the output stage's y-is-zero flag loads the same value again, since the Y read register does not change between the fetch and the use. Both were left as survivors by the sign-off command's analysis, which could not finish on them.
 - A zero-delay simulation cannot show a snapshot word torn by metastability. The argument that every copy is whole rests on the handshake and on the crossing constraints.
-- The time at which STATUS[1] first reads 1 after a fabric reset is not specified, beyond the 100 ns bound on every snapshot read.
+- No run offers a k beat after the CTRL = 0 that ends a batch, the case that the firmware's wait of 110 ns after that write covers (interface, section Counter clear), and the batch run does not wait those 110 ns.
+- The bench allows every snapshot read 6 ``clk_core`` cycles and one ``clk_fab`` cycle beyond the interface's 100 ns, and so does its bound on the first snapshot after a fabric reset, which is late only past that slack.
 - The RTL's immediate assertions are qualified by the core reset, so in an RTL run started from random values they can fire at the first edge, before the reset is sampled. The sign-off runs start from zero in RTL and judge netlists without assertions.
 - The scan shift check finds a reordered chain only where the order changes its first or last flip-flop, its length or its inversions, because the chain report lists only those and a shift cannot see two flip-flops swapped inside a chain. The planted fault swaps the first two flip-flops of a chain.
 - The floorplan check's part on signal wires below the lowest signal layer cannot fail while that layer is M1. It was seen to fail only with the settings set to M3.
@@ -100,7 +101,7 @@ The testbench of release 1.1 is the released one with a patch in ``eco/counter_c
    * - run
      - what it checks
    * - ``test=clear``
-     - a clear alone with exact counts before and after; a write and a CTRL read back to back; a write of 0 to bit 1 while a clear is pending; ERROR, IDLE and BUSY accesses with ``ahb_hwdata[1]`` set, which change nothing; eight clears in a row under traffic (merged); a clear written in the edge at which CTRL[1] falls and one edge earlier; the firmware sequence for exact counts over four batches
+     - a clear alone with exact counts before and after; a write and a CTRL read back to back; a write of 0 to bit 1 while a clear is pending; ERROR, IDLE and BUSY accesses with ``ahb_hwdata[1]`` set, which change nothing; eight clears in a row under traffic (merged); a clear written in the edge at which CTRL[1] falls and one edge earlier; exact counts over four batches, each ended by CTRL = 0 once its pairs are taken, then STATUS polled for idle and the snapshot age waited
    * - ``test=clear_traffic``
      - five clears in the sustained workload, with the pair interval and latency unchanged; the clear written at 12 offsets after a fall of CTRL[1] at 4 clock phases under traffic; a y beat and a beat 3 swept edge by edge across the clear edge; CTRL = 0x3 from disabled at 12 phases with the first batch counted exactly; 0x3 then 0 from enabled; 0x2 and 0x3 from enabled
    * - ``test=clear_reset``
