@@ -128,7 +128,7 @@ The counter clear of release 1.1 changes the architecture, so its plan was revie
    * - E9
      - The counts up to the clear edge are copied to the shadow registers only while CTRL[1] still reads 1, and are replaced before it falls, so a batch's closing count cannot be read while pairs stream. Events between the last read and the clear edge are counted in no read, and the last pairs' beat 3 of a batch ended by 0x2 lands in the next batch's PAIRS_OUT.
      - medium
-     - No new register. The interface drops the claim about 0x2 and gives a firmware sequence for exact counts per batch: stop with CTRL = 0, wait for idle and the snapshot age, read, then start the next batch with CTRL = 0x3. A clear under traffic still loses no event from the counters.
+     - No new register. The interface drops the claim about 0x2 and gives a firmware sequence for exact counts per batch: stop with CTRL = 0, wait 110 ns, then for idle and the snapshot age, read, then start the next batch with CTRL = 0x3. A clear under traffic still loses no event from the counters.
      - bench ``test=clear_traffic`` (events since the clear edge, several rounds after it), ``test=clear`` (the sequence with idle)
    * - E10
      - ``clear_carried_q`` crosses into ``clk_core`` but is missing from the crossing table, and the stated margin of "more than a round" is wrong: the bound on the path is one ``clk_core`` period.
