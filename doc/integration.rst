@@ -66,7 +66,7 @@ With the east side ready, beat 0 of every pair leaves exactly L = 80 cycles afte
 Scan
 ----
 
-Nine chains: 0 to 7 on ``clk_core``, 8 on ``clk_fab``. In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz, with 3 ns budgets on every port. Every scan flip-flop of ASAP7 has only an inverting output, so the data inverts at each stage of a chain. The core chains hold 1,252 or 1,253 flip-flops and chain 8 holds 147. ``views/kalix_mfe_scan_chains.csv`` gives each chain's clock, length, inversion count, ports and end flip-flops, and ``make check-scan`` shifts a pattern through all nine chains of the final netlist.
+Nine chains: 0 to 7 on ``clk_core``, 8 on ``clk_fab``. In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at up to 100 MHz, with 3 ns budgets on every port. The hand-off SDC of the shift mode holds ``scan_en`` at 1 on the loads of its buffer tree inside the block, not on the port, and leaves the SE pins of the clock gates free, because a timer that reads an integrated clock gate's SE pin held at 1 passes no edge through the gate and leaves the flip-flops behind it, most of the block's, untimed. ``scan_en`` takes a 3 ns budget like the other ports, which times the gates' test enables. Time the block flat in shift from that SDC, not from one that holds the port. Every scan flip-flop of ASAP7 has only an inverting output, so the data inverts at each stage of a chain. The core chains hold 1,252 or 1,253 flip-flops and chain 8 holds 147. ``views/kalix_mfe_scan_chains.csv`` gives each chain's clock, length, inversion count, ports and end flip-flops, and ``make check-scan`` shifts a pattern through all nine chains of the final netlist.
 
 Views
 -----

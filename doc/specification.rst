@@ -321,6 +321,8 @@ The flip-flops are swapped for scan flip-flops (``SDFH``) before the floorplan, 
 
 Once the clock tree is built, the chains are stitched again by clock leaf. Each chain keeps its ports, its clock and its band of the die from north to south, takes whole leaves in serpentine order, and runs through each leaf in serpentine order. A link between two flip-flops of one leaf sees only a few picoseconds of skew, so a QN to SI link of 30 ps at FF meets hold by itself, while a link between leaves can see the whole skew of the tree. Stitched by location alone, 2,996 of 10,161 links crossed leaves and took 2,735 hold buffers (r05). Stitched by leaf, 373 links cross leaves (r06).
 
+In shift, ``scan_mode`` and ``scan_en`` are 1 at the ports, and every clock gate with ``scan_en`` as its test enable passes every edge. The timer, however, reads an ``ICGx1`` whose SE pin is held at 1 by case analysis as a gate that passes no edge, so a constant on the ``scan_en`` port leaves every flip-flop behind such a gate unclocked in the timing of the shift mode, and none of their scan links timed: 9,692 of the 10,416 chain flip-flops of release 1.7. The shift mode is therefore read as two files. The mode's own file (``kalix_mfe_shift.sdc``, ``kalix_mfe_deep_shift.sdc`` from release 1.6) holds both ports at 1 and sets the port budgets. ``kalix_mfe_shift_gates.sdc``, read after it, follows the enable's tree from the port through its buffers and inverters and moves the constant onto its loads: the flip-flops' SE pins and the logic that closes the SRAM clock gates take the value that the port's 1 gives them, and the clock gates' own SE pins stay free, so that each gate passes the clock in the timer as it does in silicon. ``scan_en`` then takes the 3 ns budget of the other ``clk_core`` inputs in shift, which times the gates' test enables as well, and the port budgets are set again, because the registers behind the gates now count in the mean clock arrival. The sign-off, the hand-off views, the timing models' check and the report of the finished layout read both files. The layout steps free ``scan_en`` altogether for their repairs, so every scan link was repaired for hold in the layouts as they stand. ``make check-shift-links`` times the finished layout in shift at SS and at FF, one corner a session, in the timer that the sign-off runs, and requires a timed SI pin with no negative slack on every flip-flop of the scan chain table; its self-test requires the mode's own file alone to fall short.
+
 Timing
 ------
 

@@ -9,8 +9,9 @@ proc read_stage_def {def} {
   read_def $def
 }
 
+# SDC_FILE names one file or several, read in their order.
 proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+  foreach file $::env(SDC_FILE) { read_sdc $file }
   source $::env(SET_RC_TCL)
 }
 

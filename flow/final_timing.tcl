@@ -17,6 +17,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $final/final.spef
 read_spef $final/final.spef
 read_mode_constraints 0
+# The shift mode's constraints hold scan_en at its port, which the timer reads as closing every clock gate,
+# so the file that moves the constant off the gates follows them, as in the sign-off.
+read_sdc -mode shift $::env(SHIFT_GATES_SDC)
 
 # SUMMARY
 set summary [open $final/timing.txt w]

@@ -19,7 +19,7 @@ sdc = ["constraints/kalix_mfe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kalix_mfe_shift.sdc"]
+sdc = ["constraints/kalix_mfe_shift.sdc", "constraints/kalix_mfe_shift_gates.sdc"]
 
 # MACROS
 [[macro]]

@@ -19,7 +19,7 @@ sdc = ["constraints/kalix_mfe_deep_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kalix_mfe_deep_shift.sdc"]
+sdc = ["constraints/kalix_mfe_deep_shift.sdc", "constraints/kalix_mfe_shift_gates.sdc"]
 
 # MACROS
 [[macro]]

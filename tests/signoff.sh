@@ -34,6 +34,8 @@ release_chain() {
   step equiv-final make equiv-final
   step check-models make check-models
   step check-models-selftest make check-models-selftest
+  step shift-links make check-shift-links
+  step shift-links-selftest make check-shift-links-selftest
 
   # Sign-off command, then the own scripts on the placed and routed layouts
   step signoff make signoff-run
@@ -51,6 +53,8 @@ release_chain() {
   step eco-handoff make eco-handoff
   step eco-equiv-final make eco-equiv-final
   step eco-check-models make eco-check-models
+  step eco-shift-links make eco-check-shift-links
+  step eco-shift-links-selftest make eco-check-shift-links-selftest
   step eco-signoff make eco-signoff-run
   step power-groups-selftest make power-groups-selftest
   step eco-final-checks make eco-final-checks
@@ -74,6 +78,8 @@ grade_chain() {
   step grade-equiv-placed make grade-equiv-placed
   step grade-equiv-final make grade-equiv-final
   step grade-check-models make grade-check-models
+  step grade-shift-links make grade-check-shift-links
+  step grade-shift-links-selftest make grade-check-shift-links-selftest
   step grade-signoff make grade-signoff-run
   step grade-scan-shift make grade-check-scan
   step grade-vt-share make grade-check-vt
@@ -93,6 +99,8 @@ lp_chain() {
   step lp-equiv-placed make lp-equiv-placed
   step lp-equiv-final make lp-equiv-final
   step lp-check-models make lp-check-models
+  step lp-shift-links make lp-check-shift-links
+  step lp-shift-links-selftest make lp-check-shift-links-selftest
   step lp-signoff make lp-signoff-run
   step lp-power-groups make lp-power-groups
   step lp-scan-shift make lp-check-scan
@@ -108,6 +116,8 @@ compact_chain() {
   step compact-equiv-placed make compact-equiv-placed
   step compact-equiv-final make compact-equiv-final
   step compact-check-models make compact-check-models
+  step compact-shift-links make compact-check-shift-links
+  step compact-shift-links-selftest make compact-check-shift-links-selftest
   step compact-signoff make compact-signoff-run
   step compact-scan-shift make compact-check-scan
   step compact-vt-share make compact-check-vt
@@ -122,6 +132,8 @@ compact_chain() {
   step access-handoff make access-handoff
   step access-equiv-final make access-equiv-final
   step access-check-models make access-check-models
+  step access-shift-links make access-check-shift-links
+  step access-shift-links-selftest make access-check-shift-links-selftest
   step access-signoff make access-signoff-run
   step access-final-checks make access-final-checks
   step access-scan-shift make access-check-scan
@@ -164,6 +176,8 @@ deep_chain() {
   step deep-equiv-placed make deep-equiv-placed
   step deep-equiv-final make deep-equiv-final
   step deep-check-models make deep-check-models
+  step deep-shift-links make deep-check-shift-links
+  step deep-shift-links-selftest make deep-check-shift-links-selftest
   step deep-signoff make deep-signoff-run
   step deep-power-groups make deep-power-groups
   step deep-ir-channels make deep-ir-channels
@@ -197,6 +211,8 @@ deep_lp_chain() {
   step deep-lp-equiv-placed make deep-lp-equiv-placed
   step deep-lp-equiv-final make deep-lp-equiv-final
   step deep-lp-check-models make deep-lp-check-models
+  step deep-lp-shift-links make deep-lp-check-shift-links
+  step deep-lp-shift-links-selftest make deep-lp-check-shift-links-selftest
   step deep-lp-signoff make deep-lp-signoff-run
   step deep-lp-power-groups make deep-lp-power-groups
   step deep-lp-ir-channels make deep-lp-ir-channels
