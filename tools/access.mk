@@ -110,7 +110,7 @@ access-gds: lp-synth
 access-final-timing-run: $(AE_FINAL)/timing.txt
 ifeq ($(FINAL_DIR),$(CP_ROOT)/final)
 $(AE_FINAL)/timing.txt: $(AE_FINAL)/final.def flow/final_timing.tcl flow/scenes.tcl flow/common.tcl \
-  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC) $(SHIFT_GATES_SDC)
 	$(call timed,$(AE_ROOT)/final_timing,INPUT_DEF=$< FINAL_DIR=$(AE_FINAL) $(PNR) flow/final_timing.tcl)
 
 access-gds-run: $(AE_FINAL)/final.gds
@@ -175,6 +175,16 @@ access-check-vt:
 access-check-models:
 	$(MAKE) check-models CHECK_FINAL_DEF=$(AE_FINAL)/final.def CHECK_FINAL_SPEF=$(AE_FINAL)/final.spef \
 	  MODEL_VIEW_DIR=$(AE_ROOT)/handoff MODEL_CHECK_DIR=$(AE_ROOT)/checks/models
+
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: access-check-shift-links access-check-shift-links-selftest
+access-check-shift-links:
+	$(MAKE) check-shift-links CHECK_FINAL_DEF=$(AE_FINAL)/final.def CHECK_FINAL_SPEF=$(AE_FINAL)/final.spef \
+	  SHIFT_LINK_CHAINS=$(AE_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(AE_ROOT)/checks/shift_links
+
+access-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest CHECK_FINAL_DEF=$(AE_FINAL)/final.def CHECK_FINAL_SPEF=$(AE_FINAL)/final.spef \
+	  SHIFT_LINK_CHAINS=$(AE_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(AE_ROOT)/checks/shift_links
 
 access-check-spares:
 	$(PYTHON) tests/checks/spare_check.py --settings $(AE_SETTINGS) --def $(AE_FINAL)/final.def

@@ -110,6 +110,10 @@ MODEL_LIBERTY_ARGS = --liberty func_SS=$(MODEL_LIB_func_SS) --liberty func_FF=$(
   --liberty shift_SS=$(MODEL_LIB_shift_SS) --liberty shift_FF=$(MODEL_LIB_shift_FF)
 MODEL_SDC_func     ?= constraints/$(TOP)_func.sdc
 MODEL_SDC_shift    ?= constraints/$(TOP)_shift.sdc
+# The block is timed in shift with the gates' file after the mode's, as the sign-off reads it. The harness has
+# no clock gate, and reads the mode's file alone: it compares the scan ports, not scan_en.
+MODEL_BLOCK_SDC_func  = $(MODEL_SDC_func)
+MODEL_BLOCK_SDC_shift = $(MODEL_SDC_shift) $(SHIFT_GATES_SDC)
 MODEL_BLOCK_LIBS_SS = $(SLOW_LIB_FILES)
 MODEL_BLOCK_LIBS_FF = $(FAST_LIB_FILES)
 MODEL_INPUTS = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(MODEL_LIB_func_SS) $(MODEL_LIB_func_FF) \
@@ -119,7 +123,7 @@ MODEL_INPUTS = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(MODEL_LIB_func_SS) $(MOD
 define model_sessions
 	$(call timed,$(MODEL_CHECK_DIR)/block_$(1)_$(2),MODEL_SIDE=block MODEL_MODE=$(1) MODEL_CORNER=$(2) \
 	  INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(CHECK_FINAL_SPEF) LIB_FILES="$(MODEL_BLOCK_LIBS_$(2))" \
-	  SDC_FILE=$(MODEL_SDC_$(1)) RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
+	  SDC_FILE="$(MODEL_BLOCK_SDC_$(1))" RESULT_FILE=$(MODEL_CHECK_DIR)/block/$(1)_$(2).txt \
 	  $(PNR) tests/checks/model_timing.tcl)
 	$(call timed,$(MODEL_CHECK_DIR)/model_$(1)_$(2),MODEL_SIDE=model MODEL_MODE=$(1) MODEL_CORNER=$(2) \
 	  LIB_FILES="$(MODEL_LIB_$(1)_$(2)) $(LIBERTY_DIR)/INVBUF_LVT_$(2).lib $(MACRO_LIB)" \
@@ -181,3 +185,55 @@ check-models-selftest: $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
 	  --table $(MODEL_SELFTEST_DIR)/unparsed/comparison.txt $(MODEL_LIBERTY_ARGS) > $(MODEL_SELFTEST_DIR)/unparsed.log 2>&1; then \
 	  echo "FAIL: the check passed a result with a cut line"; exit 1; fi
 	@echo "pass: a cut result line fails, $$(grep 'FAIL' $(MODEL_SELFTEST_DIR)/unparsed.log)"
+
+# SCAN LINKS TIMED IN SHIFT
+# The finished layout is timed in shift at SS and at FF, one corner a session, with the constraints as the
+# sign-off reads them, and every flip-flop of the scan chain table must have a timed SI pin with no
+# negative slack. The self-test runs the check with the shift mode's own file alone, which holds scan_en
+# at its port and leaves the registers behind the clock gates unclocked: it must fall short of the table.
+# A missing chain table and an unreadable result must fail too.
+SHIFT_LINK_DIR    ?= $(BUILD)/$(TOP)/checks/shift_links
+SHIFT_LINK_SDC    ?= $(SHIFT_SDC_FILE) $(SHIFT_GATES_SDC)
+SHIFT_LINK_CHAINS ?= $(BUILD)/$(TOP)/handoff/$(TOP)_scan_chains.csv
+SHIFT_LINK_INPUTS  = $(CHECK_FINAL_DEF) $(CHECK_FINAL_SPEF) $(SHIFT_LINK_CHAINS)
+# The sessions run in OpenROAD, whose timer the sign-off runs. laypnr's own timer clocks the registers behind
+# a gate whose SE pin is held at 1, so in laypnr the self-test's port-held run times every link and passes.
+SHIFT_LINK_TIMER  := openroad -threads $(NUM_CORES) -no_splash -exit
+
+define shift_link_session
+	$(call timed,$(SHIFT_LINK_DIR)/session_$(1),INPUT_DEF=$(CHECK_FINAL_DEF) SPEF_FILE=$(CHECK_FINAL_SPEF) \
+	  LIB_FILES="$(MODEL_BLOCK_LIBS_$(1))" SDC_FILE="$(SHIFT_LINK_SDC)" LINK_CORNER=$(1) \
+	  RESULT_FILE=$(SHIFT_LINK_DIR)/$(1).txt $(SHIFT_LINK_TIMER) tests/checks/shift_links.tcl)
+endef
+
+.PHONY: check-shift-links check-shift-links-selftest
+
+check-shift-links: $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+	@for file in $(SHIFT_LINK_INPUTS); do \
+	  if [ ! -f $$file ]; then echo "shift links: FAIL, no $$file"; exit 2; fi; done
+	@rm -rf $(SHIFT_LINK_DIR)
+	@mkdir -p $(SHIFT_LINK_DIR)
+	@echo "shift links of $(CHECK_FINAL_DEF) with $(SHIFT_LINK_SDC)"
+	$(call shift_link_session,SS)
+	$(call shift_link_session,FF)
+	@$(PYTHON) tests/checks/shift_links.py --chains $(SHIFT_LINK_CHAINS) \
+	  --result $(SHIFT_LINK_DIR)/SS.txt --result $(SHIFT_LINK_DIR)/FF.txt
+
+check-shift-links-selftest: $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+	@mkdir -p $(SHIFT_LINK_DIR)_selftest
+	@if $(MAKE) --no-print-directory check-shift-links SHIFT_LINK_DIR=$(SHIFT_LINK_DIR)_selftest/port \
+	  SHIFT_LINK_SDC="$(firstword $(SHIFT_LINK_SDC))" > $(SHIFT_LINK_DIR)_selftest/port.log 2>&1; then \
+	  echo "FAIL: the check passed with scan_en held at its port"; exit 1; fi
+	@grep -q '^shift links SS: FAIL' $(SHIFT_LINK_DIR)_selftest/port.log && \
+	  grep -q '^shift links FF: FAIL' $(SHIFT_LINK_DIR)_selftest/port.log || { \
+	  tail -n 20 $(SHIFT_LINK_DIR)_selftest/port.log; echo "FAIL: the port-held run did not fail on its counts"; exit 1; }
+	@echo "pass: with scan_en held at its port:"; grep '^shift links [SF][SF]:' $(SHIFT_LINK_DIR)_selftest/port.log
+	@if $(MAKE) --no-print-directory check-shift-links SHIFT_LINK_DIR=$(SHIFT_LINK_DIR)_selftest/missing \
+	  SHIFT_LINK_CHAINS=$(SHIFT_LINK_DIR)_selftest/missing.csv > $(SHIFT_LINK_DIR)_selftest/missing.log 2>&1; then \
+	  echo "FAIL: the check passed without a chain table"; exit 1; fi
+	@echo "pass: a missing chain table fails, $$(grep 'shift links: FAIL' $(SHIFT_LINK_DIR)_selftest/missing.log)"
+	@printf 'corner SS flops 1 timed 1\n' > $(SHIFT_LINK_DIR)_selftest/unparsed.txt
+	@if $(PYTHON) tests/checks/shift_links.py --chains $(SHIFT_LINK_CHAINS) --corners SS \
+	  --result $(SHIFT_LINK_DIR)_selftest/unparsed.txt > $(SHIFT_LINK_DIR)_selftest/unparsed.log 2>&1; then \
+	  echo "FAIL: the check passed an unreadable result"; exit 1; fi
+	@echo "pass: an unreadable result fails, $$(cat $(SHIFT_LINK_DIR)_selftest/unparsed.log)"

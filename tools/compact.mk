@@ -57,6 +57,16 @@ compact-check-models:
 	$(MAKE) check-models CHECK_FINAL_DEF=$(CP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(CP_ROOT)/final/final.spef \
 	  MODEL_VIEW_DIR=$(CP_ROOT)/handoff MODEL_CHECK_DIR=$(CP_ROOT)/checks/models
 
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: compact-check-shift-links compact-check-shift-links-selftest
+compact-check-shift-links:
+	$(MAKE) check-shift-links CHECK_FINAL_DEF=$(CP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(CP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(CP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(CP_ROOT)/checks/shift_links
+
+compact-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest CHECK_FINAL_DEF=$(CP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(CP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(CP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(CP_ROOT)/checks/shift_links
+
 compact-check-spares:
 	$(PYTHON) tests/checks/spare_check.py --settings $(CP_SETTINGS) --def $(CP_ROOT)/final/final.def
 

@@ -105,6 +105,18 @@ deep-check-models:
 	  CHECK_FINAL_SPEF=$(DP_ROOT)/final/final.spef MODEL_VIEW_DIR=$(DP_ROOT)/handoff \
 	  MODEL_CHECK_DIR=$(DP_ROOT)/checks/models MODEL_SDC_func=$(DP_SDC) MODEL_SDC_shift=$(DP_SHIFT_SDC)
 
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: deep-check-shift-links deep-check-shift-links-selftest
+deep-check-shift-links:
+	$(MAKE) check-shift-links $(DP_CHECK_VARS) CHECK_FINAL_DEF=$(DP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(DP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(DP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(DP_ROOT)/checks/shift_links \
+	  SHIFT_LINK_SDC="$(DP_SHIFT_SDC) $(SHIFT_GATES_SDC)"
+
+deep-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest $(DP_CHECK_VARS) CHECK_FINAL_DEF=$(DP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(DP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(DP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(DP_ROOT)/checks/shift_links \
+	  SHIFT_LINK_SDC="$(DP_SHIFT_SDC) $(SHIFT_GATES_SDC)"
+
 deep-check-spares:
 	$(PYTHON) tests/checks/spare_check.py --settings $(DP_SETTINGS) --def $(DP_ROOT)/final/final.def
 

@@ -109,6 +109,18 @@ deep-lp-check-models:
 	  CHECK_FINAL_SPEF=$(DL_ROOT)/final/final.spef MODEL_VIEW_DIR=$(DL_ROOT)/handoff \
 	  MODEL_CHECK_DIR=$(DL_ROOT)/checks/models MODEL_SDC_func=$(DL_SDC) MODEL_SDC_shift=$(DL_SHIFT_SDC)
 
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: deep-lp-check-shift-links deep-lp-check-shift-links-selftest
+deep-lp-check-shift-links:
+	$(MAKE) check-shift-links $(DL_CHECK_VARS) CHECK_FINAL_DEF=$(DL_ROOT)/final/final.def CHECK_FINAL_SPEF=$(DL_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(DL_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(DL_ROOT)/checks/shift_links \
+	  SHIFT_LINK_SDC="$(DL_SHIFT_SDC) $(SHIFT_GATES_SDC)"
+
+deep-lp-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest $(DL_CHECK_VARS) CHECK_FINAL_DEF=$(DL_ROOT)/final/final.def CHECK_FINAL_SPEF=$(DL_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(DL_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(DL_ROOT)/checks/shift_links \
+	  SHIFT_LINK_SDC="$(DL_SHIFT_SDC) $(SHIFT_GATES_SDC)"
+
 deep-lp-check-spares:
 	$(PYTHON) tests/checks/spare_check.py --settings $(DL_SETTINGS) --def $(DL_ROOT)/final/final.def
 

@@ -57,7 +57,7 @@ $(ECO_FINAL)/final.def: $(FINAL_DIR)/final.def $(FINAL_DIR)/timing.txt $(ECO_ROO
 
 eco-final-timing: $(ECO_FINAL)/timing.txt
 $(ECO_FINAL)/timing.txt: $(ECO_FINAL)/final.def flow/final_timing.tcl flow/scenes.tcl flow/common.tcl \
-  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC) $(SHIFT_GATES_SDC)
 	$(call timed,$(ECO_ROOT)/final_timing,INPUT_DEF=$< FINAL_DIR=$(ECO_FINAL) $(PNR) flow/final_timing.tcl)
 
 eco-gds: $(ECO_FINAL)/final.gds
@@ -98,6 +98,16 @@ eco-xcheck: $(ECO_SRC)/applied.txt
 eco-check-models: $(ECO_FINAL)/timing.txt
 	$(MAKE) check-models CHECK_FINAL_DEF=$(ECO_FINAL)/final.def CHECK_FINAL_SPEF=$(ECO_FINAL)/final.spef \
 	  MODEL_VIEW_DIR=$(ECO_ROOT)/handoff MODEL_CHECK_DIR=$(ECO_ROOT)/checks/models
+
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: eco-check-shift-links eco-check-shift-links-selftest
+eco-check-shift-links:
+	$(MAKE) check-shift-links CHECK_FINAL_DEF=$(ECO_FINAL)/final.def CHECK_FINAL_SPEF=$(ECO_FINAL)/final.spef \
+	  SHIFT_LINK_CHAINS=$(ECO_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(ECO_ROOT)/checks/shift_links
+
+eco-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest CHECK_FINAL_DEF=$(ECO_FINAL)/final.def CHECK_FINAL_SPEF=$(ECO_FINAL)/final.spef \
+	  SHIFT_LINK_CHAINS=$(ECO_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(ECO_ROOT)/checks/shift_links
 
 # COUNT ON THE RELEASE DATABASE
 # What the change touches, counted before the ECO script was written; the specification sets the ECO's

@@ -87,6 +87,16 @@ grade-check-models:
 	$(MAKE) check-models CHECK_FINAL_DEF=$(GRADE_ROOT)/final/final.def CHECK_FINAL_SPEF=$(GRADE_ROOT)/final/final.spef \
 	  MODEL_VIEW_DIR=$(GRADE_ROOT)/handoff MODEL_CHECK_DIR=$(GRADE_ROOT)/checks/models MODEL_SDC_func=$(GRADE_SDC)
 
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: grade-check-shift-links grade-check-shift-links-selftest
+grade-check-shift-links:
+	$(MAKE) check-shift-links CHECK_FINAL_DEF=$(GRADE_ROOT)/final/final.def CHECK_FINAL_SPEF=$(GRADE_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(GRADE_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(GRADE_ROOT)/checks/shift_links
+
+grade-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest CHECK_FINAL_DEF=$(GRADE_ROOT)/final/final.def CHECK_FINAL_SPEF=$(GRADE_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(GRADE_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(GRADE_ROOT)/checks/shift_links
+
 grade-checks: grade-check-scan grade-check-vt grade-xcheck grade-check-models
 
 # RECORD OF THE PLACED LAYOUT

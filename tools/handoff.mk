@@ -31,12 +31,16 @@ $(HANDOFF_SDC_DIR)/.done: $(wildcard constraints/$(TOP)_*.sdc) $(HANDOFF_FUNC_SD
 	@touch $@
 
 # TIMING MODEL OF ONE MODE AND CORNER
+# The shift mode reads the gates' file after its own, so that the registers behind the clock gates are
+# clocked and the model has their scan links, as the sign-off times them.
+HANDOFF_SDC_func  = $(HANDOFF_SDC_DIR)/$(TOP)_func.sdc
+HANDOFF_SDC_shift = $(HANDOFF_SDC_DIR)/$(TOP)_shift.sdc $(HANDOFF_SDC_DIR)/$(notdir $(SHIFT_GATES_SDC))
 # The functional constraints hold scan_in at 0 and give it no budget, so the functional model has no arc
 # on it. The shift mode therefore gets models of its own. Their extracted wires equal the functional ones
 # and stay in the work folder.
 define handoff_model
 	$(call timed,$(HANDOFF_WORK)/$(1)_$(2),INPUT_DEF=$(HANDOFF_DEF) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-	  LIB_FILES="$(3)" SDC_FILE=$(HANDOFF_SDC_DIR)/$(TOP)_$(1).sdc HANDOFF_SPEF=$(4) \
+	  LIB_FILES="$(3)" SDC_FILE="$(HANDOFF_SDC_$(1))" HANDOFF_SPEF=$(4) \
 	  HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS_DIR=$(HANDOFF_DIR) \
 	  $(PNR) flow/handoff.tcl)
 endef
@@ -64,7 +68,7 @@ handoff: $(LIBERTY_DIR)/.done $(HANDOFF_SDC_DIR)/.done
 	  SDC_FILE=$(HANDOFF_FUNC_SDC) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_func.sdc $(PNR) flow/handoff_sdc.tcl)
 	$(call timed,$(HANDOFF_WORK)/sdc_shift,INPUT_DEF=$(HANDOFF_DEF) LIB_FILES="$(SLOW_LIB_FILES)" \
-	  SDC_FILE=$(HANDOFF_SHIFT_SDC) HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
+	  SDC_FILE="$(HANDOFF_SHIFT_SDC) $(SHIFT_GATES_SDC)" HANDOFF_CLOCK_TREE=$(HANDOFF_CLOCK_TREE) \
 	  HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(TOP)_shift.sdc $(PNR) flow/handoff_sdc.tcl)
 	$(call timed,$(HANDOFF_WORK)/pins,$(PNR_PY) flow/handoff_pins.py $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_pins.csv)
 	@$(PYTHON) tests/checks/scan_shift.py table --netlist $(HANDOFF_DIR)/$(TOP).v \

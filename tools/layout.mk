@@ -6,6 +6,10 @@ LAYOUT_ROOT   ?= $(BUILD)/$(TOP)
 SYNTH_NETLIST ?= $(LAYOUT_ROOT)/synth/synth.v
 SDC_FILE      ?= constraints/$(TOP)_func.sdc
 SHIFT_SDC_FILE ?= constraints/$(TOP)_shift.sdc
+# Each shift mode's file sources the port budgets. The sign-off, the views and the reports of the finished
+# layout read the gates' file after the mode's, which moves scan_en's constant off the clock gates.
+SHIFT_PORTS_SDC := constraints/$(TOP)_shift_ports.sdc
+SHIFT_GATES_SDC := constraints/$(TOP)_shift_gates.sdc
 LIBERTY_DIR   := $(LAYOUT_ROOT)/liberty
 PYTHON        ?= python3
 
@@ -47,6 +51,7 @@ export LIB_FILES   = $(SLOW_LIB_FILES)
 export FAST_LIB_FILES
 export SDC_FILE
 export SHIFT_SDC_FILE
+export SHIFT_GATES_SDC
 export SYNTH_NETLIST
 
 # SETTINGS BY STAGE
@@ -163,13 +168,13 @@ $(PLACE_DIR)/placed.def: $(PDN_DIR)/pdn.def flow/place.tcl flow/scan_stitch.tcl 
 cts: $(CTS_DIR)/cts.def
 $(CTS_DIR)/cts.def: $(PLACE_DIR)/placed.def flow/cts.tcl flow/scenes.tcl flow/common.tcl flow/scan_stitch.tcl \
   flow/hold_table.tcl $(SETTINGS_DIR)/cts.txt \
-  $(SDC_FILE) $(SHIFT_SDC_FILE) $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
+  $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC) $(LIBERTY_DIR)/.done $(LIBERTY_DIR)/.fast_done
 	$(call timed,$(CTS_DIR),INPUT_DEF=$< SLICE_TABLE=$(SLICE_DIR)/slice_sites.csv $(PNR) flow/cts.tcl)
 
 # GLOBAL ROUTE, REPAIR ON IT AND ANTENNAS
 global-route: $(GRT_DIR)/global.odb
 $(GRT_DIR)/global.odb: $(CTS_DIR)/cts.def flow/global_route.tcl flow/scenes.tcl flow/common.tcl flow/hold_table.tcl \
-  $(SETTINGS_DIR)/global_route.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+  $(SETTINGS_DIR)/global_route.txt $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC)
 	$(call timed,$(GRT_DIR),INPUT_DEF=$< $(PNR) flow/global_route.tcl)
 
 # DETAILED ROUTE
@@ -186,16 +191,16 @@ $(EXTRACT_DIR)/routed.spef: $(DRT_DIR)/routed.odb flow/extract.tcl flow/scenes.t
 
 route-repair: $(FINAL_DIR)/final.def
 $(FINAL_DIR)/final.def: $(DRT_DIR)/routed.odb $(EXTRACT_DIR)/routed.spef flow/route_repair.tcl flow/hold_table.tcl \
-  flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route_repair.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+  flow/scenes.tcl flow/common.tcl $(SETTINGS_DIR)/route_repair.txt $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC)
 	$(call timed,$(REPAIR_DIR),INPUT_DB=$< ROUTED_SPEF=$(EXTRACT_DIR)/routed.spef FINAL_DIR=$(FINAL_DIR) \
 	  ROUTE_THREADS=$(ROUTE_THREADS) $(PNR_ROUTE) flow/route_repair.tcl)
 
 # TIMING OF THE FINAL LAYOUT
-# The wires are extracted, and both modes are timed at the slow and fast corners as the constraints
-# state them.
+# The wires are extracted, and both modes are timed at the slow and fast corners as the sign-off reads
+# the constraints.
 final-timing: $(FINAL_DIR)/timing.txt
 $(FINAL_DIR)/timing.txt: $(FINAL_DIR)/final.def flow/final_timing.tcl flow/scenes.tcl flow/common.tcl \
-  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE)
+  $(SETTINGS_DIR)/final_timing.txt $(SDC_FILE) $(SHIFT_SDC_FILE) $(SHIFT_PORTS_SDC) $(SHIFT_GATES_SDC)
 	$(call timed,$(TIMING_DIR),INPUT_DEF=$< FINAL_DIR=$(FINAL_DIR) $(PNR) flow/final_timing.tcl)
 
 # GDS AND THE PICTURE OF THE ROUTED LAYOUT

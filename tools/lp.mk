@@ -95,6 +95,16 @@ lp-check-models:
 	$(MAKE) check-models CHECK_FINAL_DEF=$(LP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(LP_ROOT)/final/final.spef \
 	  MODEL_VIEW_DIR=$(LP_ROOT)/handoff MODEL_CHECK_DIR=$(LP_ROOT)/checks/models
 
+# Scan links timed in shift, and the self-test of the check on this layout.
+.PHONY: lp-check-shift-links lp-check-shift-links-selftest
+lp-check-shift-links:
+	$(MAKE) check-shift-links CHECK_FINAL_DEF=$(LP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(LP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(LP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(LP_ROOT)/checks/shift_links
+
+lp-check-shift-links-selftest:
+	$(MAKE) check-shift-links-selftest CHECK_FINAL_DEF=$(LP_ROOT)/final/final.def CHECK_FINAL_SPEF=$(LP_ROOT)/final/final.spef \
+	  SHIFT_LINK_CHAINS=$(LP_ROOT)/handoff/$(TOP)_scan_chains.csv SHIFT_LINK_DIR=$(LP_ROOT)/checks/shift_links
+
 lp-checks: lp-check-scan lp-check-vt lp-xcheck lp-check-models
 
 # SRAM CLOCK TAPS
