@@ -8,7 +8,7 @@ kalix_mfe,core_area_um2,28672.7
 kalix_mfe,die_area_um2,29431.9
 kalix_mfe,digit_width,8
 kalix_mfe,excepted_endpoints,436
-kalix_mfe,exceptions,7
+kalix_mfe,exceptions,8
 kalix_mfe,hold_slack_ns,0.006831
 kalix_mfe,latency_over_640_per_w,0
 kalix_mfe,latency_spread_cycles,0
@@ -29,7 +29,7 @@ kalix_mfe-eco,core_area_um2,28672.7
 kalix_mfe-eco,die_area_um2,29431.9
 kalix_mfe-eco,digit_width,8
 kalix_mfe-eco,excepted_endpoints,820
-kalix_mfe-eco,exceptions,7
+kalix_mfe-eco,exceptions,8
 kalix_mfe-eco,hold_slack_ns,0.006831
 kalix_mfe-eco,latency_over_640_per_w,0
 kalix_mfe-eco,latency_spread_cycles,0
@@ -50,7 +50,7 @@ kalix_mfe_1333,core_area_um2,28672.7
 kalix_mfe_1333,die_area_um2,29431.9
 kalix_mfe_1333,digit_width,8
 kalix_mfe_1333,excepted_endpoints,820
-kalix_mfe_1333,exceptions,7
+kalix_mfe_1333,exceptions,8
 kalix_mfe_1333,hold_slack_ns,0.006656
 kalix_mfe_1333,latency_over_640_per_w,0
 kalix_mfe_1333,latency_spread_cycles,0
@@ -71,7 +71,7 @@ kalix_mfe_compact,core_area_um2,22870.8
 kalix_mfe_compact,die_area_um2,23542.6
 kalix_mfe_compact,digit_width,8
 kalix_mfe_compact,excepted_endpoints,820
-kalix_mfe_compact,exceptions,7
+kalix_mfe_compact,exceptions,8
 kalix_mfe_compact,hold_slack_ns,0.006254
 kalix_mfe_compact,latency_over_640_per_w,0
 kalix_mfe_compact,latency_spread_cycles,0
@@ -92,7 +92,7 @@ kalix_mfe_compact-eco,core_area_um2,22870.8
 kalix_mfe_compact-eco,die_area_um2,23542.6
 kalix_mfe_compact-eco,digit_width,8
 kalix_mfe_compact-eco,excepted_endpoints,820
-kalix_mfe_compact-eco,exceptions,7
+kalix_mfe_compact-eco,exceptions,8
 kalix_mfe_compact-eco,hold_slack_ns,0.006254
 kalix_mfe_compact-eco,latency_over_640_per_w,0
 kalix_mfe_compact-eco,latency_spread_cycles,0
@@ -115,7 +115,7 @@ kalix_mfe_deep,core_area_um2,40334
 kalix_mfe_deep,die_area_um2,41224.5
 kalix_mfe_deep,digit_width,8
 kalix_mfe_deep,excepted_endpoints,828
-kalix_mfe_deep,exceptions,7
+kalix_mfe_deep,exceptions,8
 kalix_mfe_deep,hold_slack_ns,0.009225
 kalix_mfe_deep,latency_over_640_per_w,0
 kalix_mfe_deep,latency_spread_cycles,0
@@ -161,7 +161,7 @@ kalix_mfe_lp,core_area_um2,28672.7
 kalix_mfe_lp,die_area_um2,29431.9
 kalix_mfe_lp,digit_width,8
 kalix_mfe_lp,excepted_endpoints,820
-kalix_mfe_lp,exceptions,7
+kalix_mfe_lp,exceptions,8
 kalix_mfe_lp,hold_slack_ns,0.006053
 kalix_mfe_lp,latency_over_640_per_w,0
 kalix_mfe_lp,latency_spread_cycles,0
