@@ -139,7 +139,7 @@ kalix_mfe_deep_lp,core_area_um2,40334
 kalix_mfe_deep_lp,die_area_um2,41224.5
 kalix_mfe_deep_lp,digit_width,8
 kalix_mfe_deep_lp,excepted_endpoints,828
-kalix_mfe_deep_lp,exceptions,7
+kalix_mfe_deep_lp,exceptions,8
 kalix_mfe_deep_lp,hold_slack_ns,0.011548
 kalix_mfe_deep_lp,latency_over_640_per_w,0
 kalix_mfe_deep_lp,latency_spread_cycles,0
