@@ -316,3 +316,13 @@ One row for each run of the flow that decided something. Slacks are at SS (0.63 
      - 0
      - 51,119
      - 8,167
+   * - `r31 <r31_shift_timing.rst>`_
+     - a574d17
+     - every release: shift mode read with the gates' file (every chain flip-flop clocked), layouts unchanged byte for byte, make signoff in a clean checkout (every check but the stale record item passed), record renewed, CI
+     - +71.7
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 51,119
+     - 8,167
