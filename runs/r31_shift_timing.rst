@@ -6,7 +6,7 @@ Until this run, each shift mode's constraints held ``scan_en`` at 1 on its port.
 Layouts
 -------
 
-The port budgets of both shift files moved into ``constraints/kalix_mfe_shift_ports.sdc``, which each sources, so the layout steps read the same commands as before. A clean clone of 016da33 (the release commit of 1.7) and the development build with the change both rebuilt the eight layouts, and their final DEFs are those of r30 byte for byte: e2134318 (1.0), d6a60731 (1.1), e116ff4a (grade), 48a71d5e (1.3), cd753903 (1.4), 8c677adb (1.5), 0d3aebf0 (1.6) and d97d859c (1.7). No layout run and no ECO followed, since nothing missed.
+The port budgets of both shift files moved into ``constraints/kalix_mfe_shift_ports.sdc``, which each sources, so the layout steps read the same commands as before. A clean clone of 016da33 (the release commit of 1.7), the development build with the change and the clean clone of a574d17 below all rebuilt the eight layouts, and their final DEFs are those of r30 byte for byte: e2134318 (1.0), d6a60731 (1.1), e116ff4a (grade), 48a71d5e (1.3), cd753903 (1.4), 8c677adb (1.5), 0d3aebf0 (1.6) and d97d859c (1.7). No layout run and no ECO followed, since nothing missed.
 
 Scan links timed in shift
 -------------------------
